@@ -81,3 +81,7 @@ macro_mw.fakeram_256x64 = 1.2
 [[goal]]
 figure = "bench_alloc_cycles"
 max = 24000
+
+[[goal]]
+figure = "die_area_um2"
+max = 46470
