@@ -53,7 +53,6 @@ module despreader (
   logic        fin_issue;
 
   // REQUEST AND TAG PIPELINE
-  logic                    req_en;
   logic [7:0]              req_addr;
   logic [READ_LATENCY:0]   tag_read;
   logic [READ_LATENCY:0]   tag_fin;
@@ -161,10 +160,8 @@ module despreader (
   // MEMORY REQUEST
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_en <= 1'b0;
       req_addr <= 8'd0;
     end else begin
-      req_en <= issue;
       req_addr <= issue ? addr : 8'd0;
     end
   end
@@ -172,9 +169,9 @@ module despreader (
   always_comb begin
     pass0_req = '0;
     pass1_req = '0;
-    pass0_req.en = req_en && !sel;
+    pass0_req.en = tag_read[0] && !sel;
     pass0_req.addr = sel ? 8'd0 : req_addr;
-    pass1_req.en = req_en && sel;
+    pass1_req.en = tag_read[0] && sel;
     pass1_req.addr = sel ? req_addr : 8'd0;
   end
 

@@ -312,7 +312,6 @@ module xform_ctrl
   // it leaves the queue and there is room for one more point, and lands two cycles later.
   logic [4:1] load_stage;
   logic [4:1] keep_stage;
-  logic load_req_en;
   logic [7:0] load_req_addr;
 
   always_ff @(posedge clk) begin
@@ -325,14 +324,6 @@ module xform_ctrl
 
   always_ff @(posedge clk) begin
     keep_stage <= {keep_stage[3:1], load_keep};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_req_en <= 1'b0;
-    end else begin
-      load_req_en <= load_issue;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -1025,7 +1016,6 @@ module xform_ctrl
   assign snoop_q = pass_wr_data[35:18];
 
   // estimate read-modify-write
-  logic rmw_read_en;
   logic [7:0] rmw_read_addr;
   logic [127:0] rmw_word;
   logic [35:0] rmw_value;
@@ -1054,10 +1044,8 @@ module xform_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rmw_read_en <= 1'b0;
       rmw_write_en <= 1'b0;
     end else begin
-      rmw_read_en <= store_pop && dst_is_est;
       rmw_write_en <= rmw_stage[5];
     end
   end
@@ -1117,14 +1105,14 @@ module xform_ctrl
     data1_req = '0;
     pass0_req = '0;
     pass1_req = '0;
-    if (load_req_en && src_is_est) begin
+    if (load_stage[1] && src_is_est) begin
       if (est_hop) begin
         est1_req = '{en: 1'b1, we: 1'b0, addr: load_req_addr, wdata: '0};
       end else begin
         est0_req = '{en: 1'b1, we: 1'b0, addr: load_req_addr, wdata: '0};
       end
     end
-    if (rmw_read_en || rmw_write_en) begin
+    if (rmw_stage[1] || rmw_write_en) begin
       if (est_hop) begin
         est1_req = '{en: 1'b1, we: rmw_write_en, addr: rmw_write_en ? rmw_write_addr : rmw_read_addr,
                      wdata: rmw_write_en ? rmw_write_word : '0};
@@ -1133,14 +1121,14 @@ module xform_ctrl
                      wdata: rmw_write_en ? rmw_write_word : '0};
       end
     end
-    if (load_req_en && src_is_data) begin
+    if (load_stage[1] && src_is_data) begin
       if (data_buf) begin
         data1_req = '{en: 1'b1, we: 1'b0, addr: load_req_addr, wdata: '0};
       end else begin
         data0_req = '{en: 1'b1, we: 1'b0, addr: load_req_addr, wdata: '0};
       end
     end
-    if (load_req_en && !src_is_est && !src_is_data) begin
+    if (load_stage[1] && !src_is_est && !src_is_data) begin
       if (src_pass) begin
         pass1_req = '{en: 1'b1, we: 1'b0, addr: load_req_addr, wdata: '0};
       end else begin
@@ -1159,8 +1147,8 @@ module xform_ctrl
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rmw_read_en && rmw_write_en));
-      assert (!(pass_wr_en && load_req_en && !src_is_est && !src_is_data && pass_wr_sel == src_pass));
+      assert (!(rmw_stage[1] && rmw_write_en));
+      assert (!(pass_wr_en && load_stage[1] && !src_is_est && !src_is_data && pass_wr_sel == src_pass));
       assert (!pass_wr_en || !pass_hold[pass_wr_sel]);
       assert ($countones(free) >= $countones(alloc_req));
       assert (!(a_issue && b_issue));
