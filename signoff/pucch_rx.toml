@@ -49,14 +49,6 @@ scheme = "synchroniser"
 from = ["u_event_cdc.active"]
 reason = "the core's reset state crosses as a level that stays low for six core cycles after the reset ends"
 
-# MERGED REGISTERS
-# Synthesis merges the first stage of each of these request pipelines with a single-bit register
-# that takes the same input under the same reset (req_en, load_req_en, rmw_read_en). The check
-# otherwise takes each pipeline for a recoded state machine and fails every register it feeds.
-[[retimed]]
-registers = ["u_despreader.tag_read*", "u_xform.u_ctrl.load_stage*", "u_xform.u_ctrl.rmw_stage*"]
-reason = "synthesis merges the first stage of each pipeline into a flop with the same input and reset"
-
 # PORTS WITHOUT LOGIC
 [[allow]]
 what = "constant_output"
