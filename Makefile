@@ -31,6 +31,6 @@ signoff-function:
 # own checks on the routed design, each of which is first seen to fail on a bad input.
 signoff: finish views
 	status=0; \
-	$(MAKE) -k test-backend-checks backend-checks hold-buffers || status=1; \
+	$(MAKE) -k test-backend-checks backend-checks hold-buffers test-check-views check-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status

@@ -4,15 +4,18 @@ STAGE_TCL = $(FLOW_TCL) flow/stage_report.tcl $(FUNC_SDC)
 VIEWS = $(FLOW_BUILD)/views
 CHECKS = $(FLOW_BUILD)/checks
 CORNERS = SS TT FF
+MODES = func shift
 
-.PHONY: scan cts route finish views eco backend-checks scan-sim reset-xcheck vt-share rf-paths hold-buffers test-backend-checks
+.PHONY: scan cts route finish views eco backend-checks scan-sim reset-xcheck vt-share rf-paths hold-buffers test-backend-checks \
+  check-views test-check-views
 
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_layout.png
 eco: $(FLOW_BUILD)/5_eco.odb
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan_stitch.tcl $(FLOW_TCL) $(FUNC_SDC)
 	$(OPENROAD) -log $(FLOW_BUILD)/3_scan.log flow/scan_stitch.tcl
@@ -40,14 +43,18 @@ $(FLOW_BUILD)/6_final_layout.png: $(FLOW_BUILD)/6_final.gds flow/images_route.tc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(FLOW_BUILD)/6_images.log flow/images_route.tcl
 
 # HAND-OFF VIEWS
-# One session for the abstract, netlist, SPEF and SDC, and one for each corner's timing model.
-$(VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_TCL) $(FUNC_SDC)
+# One session for the abstract, netlist and SPEF, one for each corner's timing model and one for
+# each mode's SDC.
+$(VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_TCL)
 	VIEW=abstract $(OPENROAD) -log $(FLOW_BUILD)/views_abstract.log flow/views.tcl
 
 $(VIEWS)/$(DESIGN)_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_TCL) $(FUNC_SDC)
 	VIEW=$* $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN)_%.sdc: $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_TCL) constraints/$(DESIGN)_%.sdc
+	VIEW=$* $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/$(DESIGN).lef
 
 # PROJECT CHECKS ON THE ROUTED DESIGN
 backend-checks: scan-sim reset-xcheck vt-share rf-paths
@@ -89,3 +96,53 @@ test-backend-checks: $(FLOW_BUILD)/6_final.v $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DES
 	! python3 scripts/vt_share.py $(BAD)/missing.v
 	! python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/6_final.v --chains $(BAD)/missing.rpt --work $(BAD)/missing
 	@echo "test-backend-checks: every check failed on its bad input"
+
+# READ-BACK OF THE HAND-OFF VIEWS
+# A fresh OpenROAD session reads every view as an integrator would, and KLayout reads the GDS. The
+# target has no prerequisites on purpose, so that a missing view fails the check instead of being
+# rebuilt.
+CHECK_VIEWS ?= $(VIEWS)
+SRAMS = fakeram_256x128,fakeram_256x64
+check-views:
+	mkdir -p $(CHECKS)
+	status=0; \
+	CHECK_VIEWS=$(CHECK_VIEWS) $(OPENROAD) -log $(CHECKS)/check_views.log scripts/check_views.tcl || status=1; \
+	klayout -b -r scripts/check_gds_view.py -rd gds=$(CHECK_VIEWS)/$(DESIGN).gds -rd lef=$(CHECK_VIEWS)/$(DESIGN).lef \
+	  -rd design=$(DESIGN) -rd macros=$(SRAMS) || status=1; \
+	exit $$status
+
+# The read-back must fail on every view that is missing, truncated or inconsistent: a missing SDC,
+# a truncated Liberty, abstract and SPEF, a netlist with a cell that the kit does not have, a
+# constraint that matches nothing, an SDC that sources a file and a truncated GDS. Each bad folder
+# links the good views and replaces a few of them.
+BAD_VIEWS = $(CHECKS)/bad_views
+test-check-views:
+	rm -rf $(BAD_VIEWS)
+	for folder in missing netlist constraints gds; do \
+	  mkdir -p $(BAD_VIEWS)/$$folder && ln -s $(abspath $(VIEWS))/* $(BAD_VIEWS)/$$folder/; \
+	done
+	cd $(BAD_VIEWS)/missing && rm $(DESIGN)_shift.sdc $(DESIGN)_FF.lib
+	head -c 20000 $(VIEWS)/$(DESIGN)_FF.lib > $(BAD_VIEWS)/missing/$(DESIGN)_FF.lib
+	! CHECK_VIEWS=$(BAD_VIEWS)/missing $(OPENROAD) scripts/check_views.tcl > $(BAD_VIEWS)/missing.log
+	grep "FAIL file/$(DESIGN)_shift.sdc" $(BAD_VIEWS)/missing.log
+	grep "FAIL liberty/FF" $(BAD_VIEWS)/missing.log
+	cd $(BAD_VIEWS)/netlist && rm $(DESIGN).v $(DESIGN).lef
+	sed "0,/ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_Q /" $(VIEWS)/$(DESIGN).v > $(BAD_VIEWS)/netlist/$(DESIGN).v
+	head -c 3000 $(VIEWS)/$(DESIGN).lef > $(BAD_VIEWS)/netlist/$(DESIGN).lef
+	! CHECK_VIEWS=$(BAD_VIEWS)/netlist $(OPENROAD) scripts/check_views.tcl > $(BAD_VIEWS)/netlist.log
+	grep "FAIL abstract" $(BAD_VIEWS)/netlist.log
+	grep "FAIL netlist" $(BAD_VIEWS)/netlist.log
+	cd $(BAD_VIEWS)/constraints && rm $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).spef
+	sed "s/get_ports {scan_en}/get_ports {scan_enable}/" $(VIEWS)/$(DESIGN)_func.sdc > $(BAD_VIEWS)/constraints/$(DESIGN)_func.sdc
+	sed "s|^current_design .*|&\nsource /opt/signoff/sdc.tcl|" $(VIEWS)/$(DESIGN)_shift.sdc > $(BAD_VIEWS)/constraints/$(DESIGN)_shift.sdc
+	head -c 20000000 $(VIEWS)/$(DESIGN).spef > $(BAD_VIEWS)/constraints/$(DESIGN).spef
+	! CHECK_VIEWS=$(BAD_VIEWS)/constraints $(OPENROAD) scripts/check_views.tcl > $(BAD_VIEWS)/constraints.log
+	grep "FAIL sdc/func: .*STA-0366" $(BAD_VIEWS)/constraints.log
+	grep "FAIL sdc_text/shift: .*source" $(BAD_VIEWS)/constraints.log
+	grep "FAIL spef" $(BAD_VIEWS)/constraints.log
+	cd $(BAD_VIEWS)/gds && rm $(DESIGN).gds
+	head -c 1000000 $(VIEWS)/$(DESIGN).gds > $(BAD_VIEWS)/gds/$(DESIGN).gds
+	! klayout -b -r scripts/check_gds_view.py -rd gds=$(BAD_VIEWS)/gds/$(DESIGN).gds -rd lef=$(VIEWS)/$(DESIGN).lef \
+	  -rd design=$(DESIGN) -rd macros=$(SRAMS) > $(BAD_VIEWS)/gds.log
+	grep "FAIL gds/" $(BAD_VIEWS)/gds.log
+	@echo "test-check-views: the read-back failed on every bad view"
