@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the requirements and the plan.
+The plan was reviewed before design work from the requirements and the plan alone.
 Each finding below came with a failing case worked through step by step, and the plan was fixed for
 every one of them without easing a requirement. The status column says what exists today. Row DV-1
 is a deviation from the reviewed plan that was found after the review. A later review of the plan

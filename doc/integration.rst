@@ -2,8 +2,9 @@
 Integration notes
 =================
 
-pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding box of about
-224 x 207 um (224.2 x 207.4 um in run 005; the outline is fixed at RTL freeze).
+pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding box of 224.100 x
+207.360 um. The notch is cut from (145.692, 124.200) to the north-east corner, which leaves an L of
+39,949 um2. The outline has been fixed since RTL freeze.
 The SoC carries eight of them, one per cell group. Each abuts the RE front end on its west edge, sends
 its symbols east to the demapper past the notch, and takes APB, scan, clocks and resets on its south
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
@@ -137,39 +138,69 @@ figures that rest on them are estimates. Measured figures are in runs/.
 Notch
 =====
 
-The notch is x 145.2 to 223.4 and y 124.2 to 207.4 (78.2 x 83.2 um), at the north-east corner. It
-belongs to the neighbouring PRACH detector's SRAMs. The block places no cell, wire, strap or pin in it
-and carries routing blockages on M1 to M9 there. The kit's technology LEF defines no overlap layer, so
-the abstract cannot describe the L to a placer. The chip floorplan must accept the neighbour's macros
-inside this block's bounding box in the notch.
+The notch is x 145.692 to 224.100 and y 124.200 to 207.360 (78.408 x 83.160 um), at the north-east
+corner. It belongs to the neighbouring PRACH detector's SRAMs. The block places no cell, wire, strap
+or pin in it and carries routing blockages on M1 to M9 there. The kit's technology LEF defines no
+overlap layer, so the abstract cannot describe the L to a placer. The chip floorplan must accept the
+neighbour's macros inside this block's bounding box in the notch.
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views under build/.
+``make views`` writes the hand-off views to build/flow/views/ from the final database, which holds
+the routed, filled block after the ECO. Every view is written from that one database, so they all
+describe the same netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 18 16 24 42
 
    * - View
-     - Content
-     - Exists from
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
-     - The start
-   * - Netlist
-     - Verilog netlist. The hand-off netlist holds the clock tree and the hold buffers.
-     - Synthesis, the hand-off netlist from the routed milestone
-   * - LEF
-     - Abstract with pins and obstructions
-     - The routed milestone
-   * - Liberty
-     - Timing model at SS and FF in the ``func`` mode
-     - The routed milestone
-   * - SPEF
-     - Extracted parasitics
-     - The routed milestone
-   * - GDS
-     - Layout
-     - The routed milestone
+     - Corner or mode
+     - Written from
+     - Rests on
+   * - ``pucch_rx.gds``
+     - None
+     - The final GDS, streamed by KLayout
+     - The kit's cell layouts. The kit has no layout for its SRAMs, so the two SRAM cells are empty and
+       the chip's own SRAM layouts must replace them.
+   * - ``pucch_rx.lef``
+     - None
+     - The final database
+     - The kit's technology LEF. Pins and obstructions on the bounding box, with the notch left open
+       (see Notch).
+   * - ``pucch_rx.v``
+     - None
+     - The final database, without tap and filler cells
+     - The kit's cells and the SRAMs' LEF and Liberty. It holds the clock tree and the hold buffers.
+   * - ``pucch_rx.spef``
+     - The extraction rules' single corner
+     - Extraction of the final database
+     - The kit's extraction rules, on the same database as ``pucch_rx.v``
+   * - ``pucch_rx_SS.lib``, ``pucch_rx_TT.lib``, ``pucch_rx_FF.lib``
+     - SS, TT and FF, ``func`` mode
+     - One timing-model session a corner, on the extracted final database
+     - The kit's cells at that corner and the SRAMs' typical view, which serves every corner. The
+       inputs' driving cell is left out of the arcs.
+   * - ``pucch_rx_func.sdc``, ``pucch_rx_shift.sdc``
+     - ``func`` and ``shift``
+     - One session a mode, which reads the project's SDC on the extracted final database at TT and
+       writes it back with ``write_sdc``
+     - The netlist. The port budgets refer to the clock pin of a register inside the block, so the
+       SDCs apply to ``pucch_rx.v`` with its SPEF and not to the Liberty models.
+
+The SRAMs have a typical view only. Every corner's model and every SDC takes the SRAM delays from
+it, with twice the derate of the other cells, so any figure that rests on an SRAM path at SS or FF
+is an estimate.
+
+The project's SDCs source a helper from the sign-off installation to pick the reference pin of each
+port budget. The written SDCs hold the result as plain commands and name no file.
+
+``make check-views`` reads the views back in a fresh OpenROAD session as an integrator would. It
+reads the technology, cell and SRAM LEFs and then the abstract, each corner's model, and the
+netlist linked against the kit's cells and the SRAM views, with its SPEF. It reads each SDC onto
+the netlist and fails on any warning, which includes every name that matches nothing. It also fails
+on any line of an SDC that is not a constraint or that names a file. KLayout then reads the GDS and
+checks its top cell against the abstract's outline. ``make test-check-views`` shows the check failing
+on a missing SDC and on a truncated Liberty, abstract, SPEF and GDS. It also fails on a netlist cell
+that the kit lacks, a port name that matches nothing and an SDC that sources a file.

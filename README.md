@@ -35,11 +35,17 @@ pass, and mutants, rtl, slack and electrical are open, each with its row in `sig
 | SLVT share of cells | at most 25 % | 21.4 % | runs/009 (`make vt-share`) |
 | Starting utilization over the L | 52 % | 52.0 % | runs/007 |
 | Die outline at RTL freeze | reported | 224.100 x 207.360 um, notch from (145.692, 124.200), L of 39,949 um2 (core 39,022 um2) | runs/007, plan |
-| Synthesized cells | 100,000 planned, at most 150,000 | 110,132 | runs/007 |
+| Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,132 | runs/007 |
 | Scan chains (one for apb_clk, seven balanced for core_clk, none ending on a synchronizer's first stage) | the chain check | passes with 294 apb_clk flops and 7 by 1,479 core_clk flops | `make check-chains`, runs/007 |
 | Scan shift through every chain, routed netlist | passes | 8 chains, 10,647 flops | runs/009 (`make scan-sim`) |
 | No control output unknown after reset, routed netlist | passes | 6 outputs and 33 clock gates known | runs/009 (`make reset-xcheck`) |
 | Constraints before routing | `signoff run --early` | passes in CI | `make ci` |
+
+The specification estimates the block at about 50,000 cells, and the plan's first estimate was
+53,700. Synthesis gave about twice that, mainly because a 16 x 16 multiply maps to about 1,700 cells
+and the combiner alone holds five, and the register file and the pass scheduler came out larger as
+well. The plan was therefore corrected to the measured count plus the hold buffers, about 111,600
+cells (plan, Size). The frozen RTL synthesizes to 110,132 cells.
 
 What is open: one setup endpoint at -4.76 ps and 7 pins over the slew limit, which need a sizing
 ECO with an incremental detailed route; the mutants (23 of 30); and the rtl check's random runs,
@@ -83,7 +89,8 @@ signed off.
 | `make model-test`, `make budget`, `make cases` | model checks, cycle budget, bench vectors |
 | `make unit-front`, `make unit-back`, `make unit-xform`, `make unit-yosys` | unit benches, also on the RTL as Yosys reads it |
 | `make synth floorplan place` | the flow through placement, checkpoints in `build/flow/` |
-| `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree and routing, the ECO on the routed database, fill and GDS, the hand-off views in `build/flow/views/` |
-| `make signoff` | every stage to GDS and the hand-off views, the project's own checks on the routed design (scan shift, four-state reset, SLVT share, register-file paths, hold-buffer count), each first seen to fail on a bad input, then the whole sign-off run |
+| `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree and routing, the ECO on the routed database, fill and GDS, the hand-off views in `build/flow/views/` (GDS, abstract, netlist, SPEF, Liberty at SS, TT and FF, and an SDC for each mode) |
+| `make check-views` | reads every hand-off view back in a fresh OpenROAD session, and the GDS in KLayout |
+| `make signoff` | every stage to GDS and the hand-off views, the project's own checks on the routed design (scan shift, four-state reset, SLVT share, register-file paths, hold-buffer count, view read-back), each first seen to fail on a bad input, then the whole sign-off run |
 
 `build/` holds every result. A fresh checkout rebuilds all of them from the committed files.
