@@ -8,21 +8,82 @@ pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding b
 The SoC carries eight of them, one per cell group. Each abuts the RE front end on its west edge, sends
 its symbols east to the demapper past the notch, and takes APB, scan, clocks and resets on its south
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
-and the floorplan in the `plan <plan.rst>`__.
+and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-Clocks and resets
-=================
+Figures measured on the layout are those of run 010 (commit fe1c247), the last whole sign-off run,
+unless another run is named beside them. The block is not signed off, and its open items are listed
+in the README.
+
+Clocks
+======
 
 * ``core_clk`` runs at 1.125 GHz (888 ps) and ``apb_clk`` at 250 MHz. The two are asynchronous and may
   have any phase and ratio. In scan shift both run at 100 MHz.
-* ``core_rst_n`` and ``apb_rst_n`` are active low. They may assert and release at any time, because
-  each is synchronized inside the block. Each must stay low for at least four ``apb_clk`` cycles with
-  both clocks running.
-* ``scan_en`` and ``scan_mode`` must be tied or driven low in functional mode. With ``scan_mode`` high
-  the port resets reach the flops directly.
-* The block's clock insertion delays are in its Liberty model. The port budgets below count from the
-  mean clock arrival at the block's port registers, so the chip's clock tree must balance the
-  neighbours' clocks to that arrival.
+* ``core_clk`` enters on the south edge under the spine (x 56.28 to 144.11), and ``apb_clk`` with the
+  APB pins (x 177.55 to 221.24). The buffers that each clock port drives are placed next to its pin,
+  so that the port sees a short net.
+* The tree is built from ``BUFx12f``, ``BUFx8`` and ``BUFx4`` SLVT buffers and routed on M4 to M7.
+  Each register-file entry, each pipeline group that can be idle and the input and read registers of
+  each SRAM wrapper sit behind an ``ICGx1`` clock gate, whose test enable is ``scan_en``.
+
+Clock insertion
+---------------
+
+The port budgets count from the mean clock arrival at the block's port registers, not from the clock
+pin. The block's Liberty models carry the insertion delay in their arcs, so the chip's clock tree must
+balance the neighbours' clocks to the arrival in the table at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean ``core_clk`` arrival at the 266 (run 010) port registers (ps)
+     - 291.2 (run 010)
+     - 227.7 (run 010)
+     - 194.4 (run 010)
+   * - Largest distance from that mean (ps), at most 44.4
+     - 31.4 (run 010)
+     - 26.5 (run 010)
+     - 24.7 (run 010)
+   * - Mean ``apb_clk`` arrival at the 68 (run 010) port registers (ps)
+     - 77.0 (run 010)
+     - 58.8 (run 010)
+     - 49.2 (run 010)
+   * - Largest distance from that mean (ps), at most 200
+     - 0.9 (run 010)
+     - 1.1 (run 010)
+     - 1.3 (run 010)
+
+The limit on the distance from the mean is the sign-off's, 5 % of each clock's period. The
+worst clock-pin slew at TT is 50.7 ps (run 010) against 60 ps, over 10,659 (run 010) clock pins.
+
+SRAM clock advance
+------------------
+
+The clock tree builder would give the six SRAMs a tree of their own, clocked well ahead of the
+registers. The clock tree stage (flow/cts.tcl) therefore takes each SRAM clock pin off its net before
+the tree is built and hangs it on the register tree afterwards. It finds the register that sat on the
+SRAM's clock net and lies nearest to its clock pin, and walks up the tree from that register's leaf to
+the deepest net that arrives at least 120 ps before the register's clock. A ``BUFx8`` placed at the
+SRAM's clock pin is fed from that net. The SRAM then captures its inputs ahead of the registers, which
+covers much of its 50 ps input hold at FF, and the read paths gain the same time that the input setup
+paths lose.
+
+In run 007 the SRAM clock pins were clocked at 139 to 143 ps (run 007) against about 270 to 377 ps
+(run 007) at the registers (design review, DV-1), and the ECOs of runs 007 and 009 moved no cell or
+wire. The write-enable, address and data registers of a wrapper sit behind its input clock gate on a
+branch of their own, so the advance over them can be much smaller. At FF the write-enable register of
+``u_est_mem0`` is clocked only 8.5 ps (run 010) after its SRAM, and hold buffers cover the rest of the
+input hold. The final netlist holds 3,268 (run 010) hold buffers, of which 269 (run 010) drive SRAM
+inputs.
+
+Nothing of this reaches the ports, since every SRAM path starts and ends inside the block. A chip that
+replaces the kit's SRAM models with its own must check the SRAM input hold again, because the advance
+was sized for the model's 50 ps hold.
 
 Port timing
 ===========
@@ -67,8 +128,91 @@ and 27 ps of uncertainty. Every input and output has its own register next to it
 part is one short path. The exception is ``sym_tready``, which steers the output registers in its own
 cycle. The 12 fF on ``sym_*`` covers the route across the notch to the demapper.
 
+The functional SDC sets each budget against the propagated clock. It sources the sign-off's SDC helper,
+which before the tree gives the plain ``-clock`` option and after it adds a ``-reference_pin`` on the
+register whose clock arrival lies nearest the mean, at each corner. The flow reads the SDC again once
+the tree is built, so the repair after the tree and every later stage see the budgets as sign-off
+does. The hand-off SDCs hold the reference pins by name (see Hand-off views). Every input and output
+also carries a ``-min 0`` delay, so hold is checked at every port against the same mean arrival.
+
+The slack that each interface leaves inside its budget, worst bit, is given below. Inputs are measured
+to their first register and outputs from their last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Interface
+     - Input setup at SS (ps)
+     - Output setup at SS (ps)
+     - Input hold at FF (ps)
+     - Output hold at FF (ps)
+   * - Descriptor
+     - 97.1 (run 010)
+     - 190.6 (run 010)
+     - 9.3 (run 010)
+     - 78.4 (run 010)
+   * - REs
+     - 173.2 (run 010)
+     - 189.1 (run 010)
+     - 11.5 (run 010)
+     - 87.9 (run 010)
+   * - Symbols
+     - 13.3 (run 010)
+     - 103.1 (run 010)
+     - 13.3 (run 010)
+     - 56.1 (run 010)
+   * - APB
+     - 2,250.2 (run 010)
+     - 2,125.5 (run 010)
+     - 12.4 (run 010)
+     - 42.7 (run 010)
+   * - Scan, functional mode
+     - 297.5 (run 010)
+     - 264.2 (run 010)
+     - 0.4 (run 010)
+     - 38.2 (run 010)
+
+The symbol input is ``sym_tready``, whose 13.3 ps (run 010) at SS is the tightest setup at a port.
+The worst output setup of the streams is on the handshake outputs (``desc_tready``, ``re_tready``,
+``sym_tvalid``), whose registered value is gated by the port reset synchronizer's output.
+
+Hold margin
+===========
+
+An input hold slack is the time by which the chip may deliver an input earlier than the mean clock
+arrival, and an output hold slack the time that an output stays unchanged after it. The chip's own
+clock skew between a neighbour and this block must fit inside them. Inside the block the worst hold
+at FF is 3.5 ps (run 010) on an SRAM input (``u_est_mem0``, write enable) and 3.8 ps (run 010)
+between registers. The worst hold of the whole block is 0.4 ps (run 010) at FF, from ``scan_in[1]``
+to the scan input of a register in ``re_in``.
+
+Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps worse
+than the same block timed alone (sign-off command help, Closing). The block should therefore
+leave at least 6 ps of hold at FF inside and at its ports. The margin it leaves now is 0.4 ps (run 010)
+at the ports and 3.5 ps (run 010) inside. Until a run leaves that margin, the chip must time hold flat
+through the block's netlist and SPEF and not from its Liberty models alone.
+
+Resets
+======
+
+* ``core_rst_n`` and ``apb_rst_n`` are active low. Each asserts asynchronously and is released through
+  a two-flop ``reset_sync`` in its own domain, so it may assert and release at any time with no timing
+  against either clock. A domain leaves reset at the second rising edge of its clock after the port
+  reset rises, or at the third when the rise falls close to an edge.
+* Each reset must stay low for at least four ``apb_clk`` cycles (16 ns) with both clocks running, so
+  that every register takes it and the other domain sees it. Bench run ``test=core_reset`` applies a
+  core reset of exactly that width.
+* The handshake outputs ``desc_tready``, ``re_tready``, ``sym_tvalid`` and ``apb_pready`` fall as soon
+  as their port reset falls, even with the clock stopped. No port completes a transfer while the logic
+  behind it is in reset.
+* With ``scan_mode`` high each synchronizer passes its port reset straight through. The tester holds
+  both resets high while it shifts.
+* The functional SDC bounds each port reset to one ``core_clk`` period to its synchronizer and cuts
+  its hold.
+
 Streams after a core reset
-==========================
+--------------------------
 
 A core reset drops the allocation in flight and every queued descriptor, and a partly sent allocation
 never gets its final beat. The chip must therefore:
@@ -82,7 +226,8 @@ never gets its final beat. The chip must therefore:
 * resend any allocation that is still wanted
 
 After a core reset ``desc_tready`` stays low until the block has fetched its configuration from the APB
-side again. That needs ``apb_clk`` running and the APB side out of reset.
+side again. That needs ``apb_clk`` running and the APB side out of reset. Bench run ``test=core_reset``
+covers a reset that cuts an allocation's output, with a sink that drops its open allocation.
 
 Configuration timing
 ====================
@@ -94,6 +239,60 @@ descriptor is offered. An APB reset alone sends no snapshot to the core, which k
 it last took while ``CFG`` and ``NOISE_FLOOR`` read their reset values. The next write to either
 register sends both fields, so after an APB reset software writes both registers again and waits for
 ``STATUS.cfg_busy`` = 0. ``irq`` is a level on ``apb_clk``.
+
+Scan
+====
+
+Every flop outside the six reset synchronizer stages is a scan flop. The SRAMs are not in the chains,
+and their wrapper registers are. The chains are stitched in placement order, none crosses a clock
+domain, and none ends on a synchronizer's first stage. In functional mode ``scan_en`` and
+``scan_mode`` must be tied or driven low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Chain
+     - Ports
+     - Shift clock
+     - Flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``apb_clk``
+     - 294
+   * - 1 to 7
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``core_clk``
+     - 1,479 each
+
+The lengths are those of the chain check on the stitched database (runs/007), 10,647 flops in all.
+The scan shift simulation of the routed netlist shifts through all eight chains (runs/009).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Input
+     - Functional mode
+     - Shift
+   * - ``scan_en``
+     - Low. Every scan flop takes D and every clock gate follows its own enable.
+     - High. Every scan flop takes SI and every clock gate is open.
+   * - ``scan_mode``
+     - Low. The reset synchronizers stay in the reset path.
+     - High. The port resets reach the flops directly.
+   * - ``core_rst_n``, ``apb_rst_n``
+     - Free
+     - Held high
+
+In shift both clocks run at 10 ns and come from separate tester channels, so the crossings keep their
+one-period bound. The shift SDC budgets 40 % of the period (4 ns) outside on every port, holds
+``scan_en``, ``scan_mode`` and both port resets by case analysis, and is otherwise arranged like the
+functional one. In functional mode the scan ports keep a budget of 40 % of their own clock's period,
+while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 671.2 ps (run 010) of setup at
+SS. Its worst hold is the 0.4 ps (run 010) at FF on ``scan_in[1]`` given
+above, so the chip's scan routing must not bring ``scan_in`` earlier than the block's mean clock
+arrival.
 
 Abstract
 ========
@@ -109,14 +308,14 @@ every layer.
      - Pins
      - Layer
    * - West
-     - ``re_*`` and ``desc_*`` along the whole edge
+     - ``re_*`` (131) and ``desc_*`` (66) along the whole edge
      - M4
    * - East, below the notch
-     - ``sym_*`` at y 2.16 to 122.04
+     - ``sym_*`` (37) at y 2.16 to 122.04
      - M4
    * - South
-     - ``scan_*``, ``core_clk`` and ``core_rst_n`` at x 56.28 to 144.11, ``apb_clk``, ``apb_rst_n``,
-       ``apb_*`` and ``irq`` at x 177.55 to 221.24
+     - ``scan_*`` (18), ``core_clk`` and ``core_rst_n`` at x 56.28 to 144.11, ``apb_*`` (81),
+       ``apb_clk``, ``apb_rst_n`` and ``irq`` at x 177.55 to 221.24
      - M5
    * - North and notch edges
      - None
@@ -130,10 +329,54 @@ Power
 
 VDD and VSS are M8 (horizontal) and M9 (vertical) straps across the L, and the chip grid connects to
 them. Signals inside the block use M1 to M7, so no layer is left free for chip signals over the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 20 46
+
+   * - Layer
+     - Straps a rail
+     - Width and pitch
+     - Extent
+   * - M9, vertical
+     - 10
+     - 1.6 um at 21.6 um
+     - y 1.07 to 206.29, or to 123.20 for the three straps below the notch
+   * - M8, horizontal
+     - 10
+     - 1.6 um at 21.6 um
+     - x 1.08 to 223.02, or to 144.69 for the four straps beside the notch
+
+VDD straps start at x 8.88 on M9 and y 6.88 on M8, and each VSS strap lies 2.6 um below or to the
+left of a VDD strap. Every strap is a pin of the abstract.
+
 The block's static IR drop of at most 3 % per rail is counted from its M8 and M9 pins. The drop of the
 chip grid down to those pins adds to it, so the chip's own budget for each rail must leave the block
-its share. The SRAMs are taken as 2.0 mW per 256x128 and 1.2 mW per 256x64 (10.4 mW a block), and
-figures that rest on them are estimates. Measured figures are in runs/.
+its share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Figure
+     - Value
+     - Basis
+   * - Power on the workload
+     - 69.6 mW (run 010), of which 15.9 mW (run 010) in the clock network and 1.1 mW (run 010)
+       leakage
+     - Bench run ``test=workload`` (16 PRBs, 14 symbols, hopping) at 888 ps and 4 ns, at TT, on the
+       final netlist with its parasitics, over 104.2 us (run 010) of simulated time
+   * - Static IR drop, VDD
+     - 1.14 % (run 010), 8.0 mV (run 010)
+     - The same power, with ideal supplies at the M9 pins. The worst point is the SRAM clock
+       buffer of ``u_est_mem1``.
+   * - Static IR drop, VSS
+     - 1.13 % (run 010), 7.9 mV (run 010)
+     - As for VDD
+
+Both figures are estimates. The SRAMs have a typical view only, and their power is taken as stated,
+2.0 mW per 256x128 and 1.2 mW per 256x64 (10.4 mW a block). The activity comes from a simulation
+without cell delays, which leaves out glitch power.
 
 Notch
 =====
@@ -143,6 +386,108 @@ corner. It belongs to the neighbouring PRACH detector's SRAMs. The block places 
 or pin in it and carries routing blockages on M1 to M9 there. The kit's technology LEF defines no
 overlap layer, so the abstract cannot describe the L to a placer. The chip floorplan must accept the
 neighbour's macros inside this block's bounding box in the notch.
+
+Register-file paths
+===================
+
+The transform engine's register file (``xform_rf``) holds 20 entries of 36 bits in flops, with six
+read ports and three write ports. A read, including the bypass of a value written in the same cycle,
+takes one cycle. Read ports 0 to 4 feed the lane's group load and port 5 the store into the pass
+memory. Write port 0 takes the pass-memory load, port 1 the rotated outputs of the lane, and port 2
+the trivial output 0 of each group, which bypasses the rotator.
+
+The specification asks for the worst slack of every read, write and bypass path at both corners on
+the routed design. ``make rf-paths`` times them with OpenSTA on the final netlist and its SPEF, under
+the functional SDC, and writes build/flow/checks/rf_paths.csv. The figures below are taken from that
+table for the routed database that run 010 signed off at commit fe1c247. The table was written with
+the project's own checks of run 009, on that same database.
+
+A read port's figure is the worse of its two paths, from the entries and from its read address. A
+write port's is the worse of its paths into the entries and into the entries' clock-gate enables. The
+bypass row is the worst of the 18 pairs of a write port and a read port, from the write port's data,
+address and enable to the read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Path
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Setup limited by
+   * - Read port 0
+     - 44.7 (run 010)
+     - 81.7 (run 010)
+     - Address
+   * - Read port 1
+     - 14.1 (run 010)
+     - 89.3 (run 010)
+     - Address
+   * - Read port 2
+     - 34.3 (run 010)
+     - 83.6 (run 010)
+     - Address
+   * - Read port 3
+     - 61.8 (run 010)
+     - 90.9 (run 010)
+     - Address
+   * - Read port 4
+     - 20.8 (run 010)
+     - 80.1 (run 010)
+     - Address
+   * - Read port 5
+     - 52.1 (run 010)
+     - 85.7 (run 010)
+     - Address
+   * - Write port 0
+     - 73.6 (run 010)
+     - 61.4 (run 010)
+     - Gate enable
+   * - Write port 1
+     - 8.3 (run 010)
+     - 59.2 (run 010)
+     - Entries
+   * - Write port 2
+     - 13.3 (run 010)
+     - 40.4 (run 010)
+     - Gate enable
+   * - Write-to-read bypass
+     - 97.2 (run 010)
+     - 67.2 (run 010)
+     - Write port 2 to read port 2
+
+Every path meets setup at SS and hold at FF. The worst setup is write port 1 at 8.3 ps (run 010) and
+the worst hold write port 2 at 40.4 ps (run 010). The bypass's worst hold is from write port 1 to read
+port 4. The table in build/flow/checks also gives hold at SS
+and setup at FF for each path part. No SRAM lies on these paths.
+
+Read to rotated write-back
+--------------------------
+
+The specification fixes the time from a register-file read to the rotated write-back at nine cycles
+at most, because the pass scheduler's hazard check assumes it. The plan derives the bound (Transform
+engine, Read to write-back) as follows.
+
+* Output k of a radix-r group that is read in cycle t is written into its entry at t+5+k. Output 0 is
+  the plain sum of the group and lands at t+5 without a multiply.
+* The last output therefore lands at t+4+r, which is t+9 for radix 5.
+* With one rotator a group is read in the cycle before the lane starts it. With two, a group of radix
+  4 or less may be read one cycle early and wait in the group register, and it still lands by t+9. A
+  radix-5 group is never read early.
+* Nothing stalls a group once it has been read. When the store or a memory cannot keep up, the
+  scheduler holds the next read instead.
+
+No assertion measures the nine cycles directly. The bound rests on the lane never stalling and on
+when a group may be read, and these assertions check both in every bench run and in
+``make unit-xform``:
+
+* ``xform_bfly`` fails when a group load cuts into a group that still has outputs to issue, so every
+  output leaves the lane in its own slot.
+* ``xform_ctrl`` fails when the ``lane_now`` or ``lane_early`` flag that allows a read disagrees with
+  the lane's wait count, so a group is read in the cycle before its lane starts it, or one cycle
+  earlier with two rotators.
+* ``xform_rf`` fails on a write to an entry whose value has not yet been read, which is the hazard
+  that the bound protects (design review, DR-11).
 
 Hand-off views
 ==============
