@@ -42,6 +42,7 @@ module xform_bfly #(
   logic signed [XW-1:0] x_i [5];
   logic signed [XW-1:0] x_q [5];
   logic [2:0] group_radix;
+  logic [4:2] group_more;               // input m counts in the sum
   logic group_shift2;
   logic group_dft;
   logic [12:0] group_step;
@@ -63,6 +64,9 @@ module xform_bfly #(
         x_q[m] <= rd[m][35:18];
       end
       group_radix <= radix;
+      for (int m = 2; m < 5; m++) begin
+        group_more[m] <= 3'(m) < radix;
+      end
       group_shift2 <= shift2;
       group_dft <= dft;
       group_step <= step;
@@ -389,8 +393,8 @@ module xform_bfly #(
     logic signed [20:0] more_re [3];
     logic signed [20:0] more_im [3];
     for (int m = 2; m < 5; m++) begin
-      more_re[m - 2] = (3'(m) < group_radix) ? 21'(x_i[m]) : '0;
-      more_im[m - 2] = (3'(m) < group_radix) ? 21'(x_q[m]) : '0;
+      more_re[m - 2] = group_more[m] ? 21'(x_i[m]) : '0;
+      more_im[m - 2] = group_more[m] ? 21'(x_q[m]) : '0;
     end
     sum_re = 21'(x_i[0]) + 21'(x_i[1]) + more_re[0] + more_re[1] + more_re[2];
     sum_im = 21'(x_q[0]) + 21'(x_q[1]) + more_im[0] + more_im[1] + more_im[2];
