@@ -26,6 +26,7 @@ module denoiser (
   localparam int COUNT_W = $clog2(NUM_W + 1);
 
   // HOP PARAMETERS
+  logic [7:2]  m_upper;
   logic [7:0]  m;
   logic [1:0]  cover_shift;
   logic [1:0]  win_shift;
@@ -35,9 +36,13 @@ module denoiser (
   logic        hop_q;
   logic        alloc_hop;
 
+  // M is a multiple of 4, so its low bits are tied off instead of held in unreset flops that
+  // synthesis would turn into constants while simulation starts them at random.
+  assign m = {m_upper, 2'b00};
+
   always_ff @(posedge clk) begin
     if (start) begin
-      m <= alloc.m;
+      m_upper <= alloc.m[7:2];
       cover_shift <= alloc.format4 ? (alloc.cf[2] ? 2'd2 : 2'd1) : 2'd0;
       win_shift <= alloc.cfg.win_shift;
       len_idx <= alloc.len_idx;

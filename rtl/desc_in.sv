@@ -118,6 +118,7 @@ module desc_in (
   always_comb begin
     entry = dec;
     entry.illegal = dec_bad || (|shift_used);
+    entry.m[1:0] = 2'b00;
   end
 
   // ALLOCATION QUEUE
@@ -153,7 +154,12 @@ module desc_in (
   end
 
   assign alloc_valid = head_valid;
-  assign alloc = head;
+  // M is 12 times the PRB count. Its low bits are given as constants, because synthesis removes
+  // the unreset flops that hold them and simulation would start those at random.
+  always_comb begin
+    alloc = head;
+    alloc.m[1:0] = 2'b00;
+  end
 
   // READY
   // Descriptors in the input and decode registers already own a queue place. ready_q stands in

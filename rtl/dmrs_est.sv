@@ -33,6 +33,7 @@ module dmrs_est (
   assign clear = start || abort;
 
   // ALLOCATION
+  logic [7:2] m_upper;
   logic [7:0] m;
   logic       hopping;
   logic [2:0] n_dmrs;
@@ -44,9 +45,13 @@ module dmrs_est (
     return count[2] ? 2'd2 : {1'b0, count[1]};
   endfunction
 
+  // M is a multiple of 4, so its low bits are tied off instead of held in unreset flops that
+  // synthesis would turn into constants while simulation starts them at random.
+  assign m = {m_upper, 2'b00};
+
   always_ff @(posedge clk) begin
     if (start) begin
-      m <= alloc.m;
+      m_upper <= alloc.m[7:2];
       hopping <= alloc.hop;
       n_dmrs <= alloc.n_dmrs;
       n_dmrs_h0 <= alloc.n_dmrs_h0;

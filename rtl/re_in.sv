@@ -49,14 +49,19 @@ module re_in (
   } tag_t;
 
   // ALLOCATION
+  logic [7:2] m_upper;
   logic [7:0] m;
   logic [2:0] n_dmrs;
   logic [3:0] n_data_h0;
   logic [3:0] n_data;
 
+  // M is a multiple of 4, so its low bits are tied off instead of held in unreset flops that
+  // synthesis would turn into constants while simulation starts them at random.
+  assign m = {m_upper, 2'b00};
+
   always_ff @(posedge clk) begin
     if (start) begin
-      m <= alloc.m;
+      m_upper <= alloc.m[7:2];
       n_dmrs <= alloc.n_dmrs;
       n_data_h0 <= alloc.n_data_h0;
       n_data <= alloc.n_data_h0 + alloc.n_data_h1;

@@ -20,12 +20,17 @@ module seq_gen (
   logic [8:0]  root;                    // {parity, q for v = 0}
   logic [4:0]  u;
   logic [3:0]  cs;
+  logic [7:2]  m_upper;
   logic [7:0]  m;
   logic [7:0]  n_zc;
   logic [26:0] k_zc;
   logic [15:0] cs_all;
 
   assign cs_all = alloc.cs;
+
+  // M is a multiple of 4, so its low bits are tied off instead of held in unreset flops that
+  // synthesis would turn into constants while simulation starts them at random.
+  assign m = {m_upper, 2'b00};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -34,7 +39,7 @@ module seq_gen (
       root <= ZC_ROOT[{alloc.len_idx, alloc.u} * 9 +: 9];
       u <= alloc.u;
       cs <= cs_all[sym * 4 +: 4];
-      m <= alloc.m;
+      m_upper <= alloc.m[7:2];
       n_zc <= ZC_N[alloc.len_idx * 8 +: 8];
       k_zc <= ZC_K[alloc.len_idx * 27 +: 27];
     end
