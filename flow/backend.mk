@@ -6,11 +6,12 @@ CHECKS = $(FLOW_BUILD)/checks
 CORNERS = SS TT FF
 MODES = func shift
 
-.PHONY: scan cts route finish views eco backend-checks scan-sim reset-xcheck vt-share rf-paths hold-buffers test-backend-checks \
+.PHONY: scan cts grt route finish views eco backend-checks scan-sim reset-xcheck vt-share rf-paths hold-buffers test-backend-checks \
   check-views test-check-views
 
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_layout.png
 eco: $(FLOW_BUILD)/5_eco.odb
@@ -23,7 +24,10 @@ $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan_stitch.tcl $(FLOW_
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl $(STAGE_TCL)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl $(STAGE_TCL)
+	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/grt.tcl
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
 
 # ECO

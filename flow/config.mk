@@ -24,3 +24,20 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 # Timing-driven global placement (see flow/place.tcl for its run time at this size)
 export GPL_TIMING_DRIVEN ?= 0
+# The worst endpoints of run 007 lost about 40 ps between the tree's repair and global route
+# (-16.6 ps, then -57.6 ps before the global-route repair), so placement and the tree repair setup
+# to 30 ps. Placement repairs slew to 10 % under the limit.
+export PLACE_SETUP_MARGIN ?= 30
+export PLACE_SLEW_MARGIN ?= 10
+
+# CLOCK TREE
+export CTS_SETUP_MARGIN ?= 30
+
+# GLOBAL ROUTE
+# The 198 pins over the slew limit after detailed routing in run 007 read 1.06 to 1.49 times their
+# global-route slew (median 1.08), so a 20 % margin covers all but two. Extracted setup slack on the
+# worst 1,000 global-route endpoints was 17.6 ps better on average, but 3.9 ps worse at the 5th
+# percentile. Extracted hold at FF fell from +9.6 ps at global route to -6.9 ps.
+export SLEW_MARGIN ?= 20
+export GRT_SETUP_MARGIN ?= 15
+export GRT_HOLD_MARGIN ?= 20

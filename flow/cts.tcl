@@ -131,14 +131,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 
-# At 135,000 cells the setup repair took the worst slack from -362 to -209 ps in its first 100
-# moves and to -208 ps in the next 1,600 (13 minutes), so it is capped at 1,000 moves.
-repair_timing -setup -setup_margin 20 -repair_tns 10 -max_iterations 1000 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -max_iterations 3000
 # A hold repair that runs out of buffers leaves its misses to the report below. The margin is
 # small here because a 15 ps margin put buffers on 2,000 of the 10,400 scan paths; the routed
 # design is repaired again with more.

@@ -64,13 +64,13 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 
 # TIMING REPAIR
 # Setup at the slow corner, with the synthesis buffers gone so that every tree is sized for delay.
 # Hold waits for the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -max_iterations 3000
 
 # SLVT
 # Synthesis and the repair above leave more than the specification's 25 % of cells in SLVT. Cells
@@ -80,8 +80,8 @@ source flow/slvt_recovery.tcl
 recover_slvt 150
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -max_iterations 3000
 
 # DETAILED PLACEMENT
 detailed_placement
