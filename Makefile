@@ -32,5 +32,5 @@ signoff-function:
 signoff: finish views
 	status=0; \
 	$(MAKE) -k test-backend-checks backend-checks hold-buffers test-check-views check-views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	exit $$status
