@@ -31,6 +31,7 @@ signoff-function:
 # own checks on the routed design, each of which is first seen to fail on a bad input.
 signoff: finish views
 	status=0; \
-	$(MAKE) -k test-backend-checks backend-checks hold-buffers test-check-views check-views || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-fault check-chains check-chains-fault \
+	  test-backend-checks backend-checks hold-buffers test-check-views check-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	exit $$status
