@@ -42,7 +42,7 @@ global_route -end_incremental -congestion_report_file $out/5_1_congestion.rpt
 
 # Repair on the routed parasitics, setup at SS and hold at SS and FF
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_iterations 3000
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_iterations 1500
 if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 30} message]} {
   puts "route: hold repair stopped: $message"
 }
