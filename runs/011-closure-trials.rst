@@ -64,7 +64,12 @@ Changes taken into the flow
 * Placement and the tree repair setup to 30 ps, the gap between the tree's repair and global route
   above, with the move caps lifted. Placement repairs slew to 10 % under the limit.
 * Global route is a stage of its own. It repairs slew to 20 % under the limit, which covers all but
-  two of the pins above, and setup to 15 ps over all failing endpoints, and hold to 20 ps.
+  two of the pins above, and setup to 15 ps over all failing endpoints, in at most 1,500 moves.
+* Its hold repair stays at 10 ps. A-3 was still in its hold repair at 20 ps when stopped, 49
+  minutes into the stage, because each hold buffer at global route reroutes its nets (the stack
+  showed ``RepairHold::makeHoldDelay`` in ``GlobalRouter::updateDirtyRoutes``). After the tree of
+  the next run, 6,777 endpoints were within 20 ps of a hold miss at SS or FF, against 548 within
+  10 ps.
 
 Trials
 ------
