@@ -118,3 +118,13 @@ the macros.
      - 0 markers beyond stock rules on 97 windows
      - 14,986 placed
      - 010-final-signoff-run.rst
+   * - 011
+     - 2203106 (run 007), trials on the flow of 242aedb
+     - run 007 read again; four trials to the tree or global route
+     - -57.6 at global route before repair (run 007); -11.7 after the tree (trial B-3)
+     - -29 after placement (B-3)
+     - not judged
+     - 0 (A-3)
+     - not run
+     - 13,277 (run 007's synthesis)
+     - 011-closure-trials.rst
