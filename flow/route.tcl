@@ -18,7 +18,8 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+detailed_route \
   -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log -verbose 1
 check_antennas -report_file $out/5_route_antenna.rpt
 
