@@ -477,9 +477,16 @@ engine, Read to write-back) as follows.
 * Nothing stalls a group once it has been read. When the store or a memory cannot keep up, the
   scheduler holds the next read instead.
 
-No assertion measures the nine cycles directly. The bound rests on the lane never stalling and on
-when a group may be read, and these assertions check both in every bench run and in
-``make unit-xform``:
+An assertion in ``xform`` measures the nine cycles directly. It notes the cycle in which each
+group's read is on the register-file read ports (``lane_load``) and fails when an output of the group
+is still to be written back more than nine cycles later, which is the cycle of its write-port enable
+(ports 1 and 2 with one rotator, the lane's write-port slot with two). It is active in every bench
+run and in ``make unit-xform``. The largest latency in the bench runs is nine cycles (``test=workload``,
+``test=sizes``, ``test=fullscale`` and ``test=stalls``), and output 0 lands at t+5 in every run. With the
+bound set to eight cycles the bench fails in those four runs.
+
+The bound rests on the lane never stalling and on when a group may be read, and these assertions
+check both in every bench run and in ``make unit-xform``:
 
 * ``xform_bfly`` fails when a group load cuts into a group that still has outputs to issue, so every
   output leaves the lane in its own slot.

@@ -223,4 +223,83 @@ module xform
     end
   end
 
+  // READ TO WRITE-BACK
+  // A group read from the file in cycle t must write its last output back by t+9 (t+4+r, radix 5
+  // at most), because the scheduler's hazard check relies on it. With two rotators an output
+  // counts in its write-port slot, also when stage B sends it to the pass memory instead.
+  localparam int LATENCY_BOUND = 9;
+  localparam int GROUPS = 16;                // groups in flight on one lane
+
+  logic [15:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 16'd1;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_latency
+    logic main_land;
+    logic zero_land;
+    logic [15:0] read_cycle [GROUPS];
+    logic [2:0] main_left [GROUPS];
+    logic [GROUPS-1:0] zero_left;
+    logic [3:0] tail;
+    logic [3:0] main_head;
+    logic [3:0] zero_head;
+
+    if (LANES == 2) begin : g_lane_port
+      assign main_land = out_valid[l];
+      assign zero_land = 1'b0;
+    end else begin : g_zero_port
+      assign main_land = rf_we[1];
+      assign zero_land = rf_we[2];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail <= '0;
+        main_head <= '0;
+        zero_head <= '0;
+        zero_left <= '0;
+        for (int s = 0; s < GROUPS; s++) begin
+          main_left[s] <= '0;
+        end
+      end else begin
+        if (lane_load[l]) begin
+          read_cycle[tail] <= cycle;
+          main_left[tail] <= (LANES == 2) ? lane_radix : lane_radix - 3'd1;
+          zero_left[tail] <= LANES == 1;
+          tail <= tail + 4'd1;
+        end
+        if (main_land && main_left[main_head] != '0) begin
+          main_left[main_head] <= main_left[main_head] - 3'd1;
+          if (main_left[main_head] == 3'd1) begin
+            main_head <= main_head + 4'd1;
+          end
+        end
+        if (zero_land && zero_left[zero_head]) begin
+          zero_left[zero_head] <= 1'b0;
+          zero_head <= zero_head + 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!lane_load[l] || (main_left[tail] == '0 && !zero_left[tail]))
+          else $error("lane %0d: more than %0d groups in flight", l, GROUPS);
+        for (int s = 0; s < GROUPS; s++) begin
+          if (main_left[s] != '0 || zero_left[s]) begin
+            assert (16'(cycle - read_cycle[s]) <= 16'(LATENCY_BOUND))
+              else $error("lane %0d: group read in cycle %0d still has outputs to write back in cycle %0d, over the bound of %0d cycles",
+                          l, read_cycle[s], cycle, LATENCY_BOUND);
+          end
+        end
+      end
+    end
+  end
+
 endmodule
