@@ -128,3 +128,13 @@ the macros.
      - not run
      - 13,277 (run 007's synthesis)
      - 011-closure-trials.rst
+   * - 012
+     - 27babbc
+     - ``make signoff`` from an empty build folder, whole sign-off run
+     - +3.6 (sign-off, func SS)
+     - 0
+     - +2.8 ps FF (sign-off)
+     - 0
+     - 0 markers beyond stock rules on 97 windows
+     - 13,300 (synthesis), 15,149 placed
+     - 012-closing-signoff-run.rst
