@@ -141,10 +141,10 @@ added DR-13 onward.
        tree (see DV-1).
      - Fast-corner hold in the routed sign-off run, with the hold-buffer count in runs/ (a later
        milestone)
-     - Met in the flow, not yet signed off. The routed database of run 007 meets hold at FF (worst
-       +0.2 ps after the ECO) with 3,268 hold buffers, of which 269 drive SRAM inputs, against the
-       700 budgeted. The others pad short flop-to-flop and scan paths. Sign-off hold at FF is
-       +0.4 ps (runs/010).
+     - Met in sign-off. Run 012 meets hold at FF (+2.8 ps in the sign-off run) with 2,883 hold
+       buffers, of which 140 drive SRAM inputs, against the 700 budgeted. The others pad short
+       flop-to-flop and scan paths. Run 007 had needed 3,268, 269 of them on SRAM inputs
+       (runs/010).
    * - DV-1
      - The fix of DR-12 as reviewed hung the SRAM clock pins late on the register tree. A late macro
        clock moves the capture edge at the macro's inputs later than the launch from their wrapper
