@@ -2,26 +2,28 @@
 Integration notes
 =================
 
-pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding box of 224.100 x
-207.360 um. The notch is cut from (145.692, 124.200) to the north-east corner, which leaves an L of
-39,949 um2. The outline has been fixed since RTL freeze.
-The SoC carries eight of them, one per cell group. Each abuts the RE front end on its west edge, sends
-its symbols east to the demapper past the notch, and takes APB, scan, clocks and resets on its south
-edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
-and the floorplan in the `plan <plan.rst>`__ (Floorplan).
+pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding box of 224.370 x
+207.360 um. The notch is cut from (145.854, 124.200) to the north-east corner, which leaves an L of
+39,996 um2. The flow sizes the outline from the synthesized cell area, so it is 0.270 um wider than
+the 224.100 x 207.360 um at RTL freeze (plan, Floorplan). The SoC carries eight of them, one per cell
+group. Each abuts the RE front end on its west edge, sends its symbols east to the demapper past the
+notch, and takes APB, scan, clocks and resets on its south edge. The ports and their behaviour are
+specified in the `interface specification <interface.rst>`__, and the floorplan in the `plan
+<plan.rst>`__ (Floorplan).
 
-Figures measured on the layout are those of run 010 (commit fe1c247), the last whole sign-off run,
-unless another run is named beside them. The block is not signed off, and its open items are listed
-in the README.
+Figures measured on the layout are those of run 012, the closing run, which was made with ``make
+signoff`` from an empty build folder at commit 27babbc. A figure from any other run names that run.
+Run 012's sign-off report was not available when these notes were brought up to date, so every figure
+that comes from it is marked as not available, and the block is not signed off.
 
 Clocks
 ======
 
 * ``core_clk`` runs at 1.125 GHz (888 ps) and ``apb_clk`` at 250 MHz. The two are asynchronous and may
   have any phase and ratio. In scan shift both run at 100 MHz.
-* ``core_clk`` enters on the south edge under the spine (x 56.28 to 144.11), and ``apb_clk`` with the
-  APB pins (x 177.55 to 221.24). The buffers that each clock port drives are placed next to its pin,
-  so that the port sees a short net.
+* ``core_clk`` enters on the south edge under the spine at x 56.46, and ``apb_clk`` at
+  x 185.58 among the APB pins. The buffers that each clock port drives are placed next to its
+  pin, so that the port sees a short net.
 * The tree is built from ``BUFx12f``, ``BUFx8`` and ``BUFx4`` SLVT buffers and routed on M4 to M7.
   Each register-file entry, each pipeline group that can be idle and the input and read registers of
   each SRAM wrapper sit behind an ``ICGx1`` clock gate, whose test enable is ``scan_en``.
@@ -41,25 +43,25 @@ balance the neighbours' clocks to the arrival in the table at each corner.
      - SS
      - TT
      - FF
-   * - Mean ``core_clk`` arrival at the 266 (run 010) port registers (ps)
-     - 291.2 (run 010)
-     - 227.7 (run 010)
-     - 194.4 (run 010)
+   * - Mean ``core_clk`` arrival at the port registers (ps)
+     - not available
+     - not available
+     - not available
    * - Largest distance from that mean (ps), at most 44.4
-     - 31.4 (run 010)
-     - 26.5 (run 010)
-     - 24.7 (run 010)
-   * - Mean ``apb_clk`` arrival at the 68 (run 010) port registers (ps)
-     - 77.0 (run 010)
-     - 58.8 (run 010)
-     - 49.2 (run 010)
+     - not available
+     - not available
+     - not available
+   * - Mean ``apb_clk`` arrival at the port registers (ps)
+     - not available
+     - not available
+     - not available
    * - Largest distance from that mean (ps), at most 200
-     - 0.9 (run 010)
-     - 1.1 (run 010)
-     - 1.3 (run 010)
+     - not available
+     - not available
+     - not available
 
 The limit on the distance from the mean is the sign-off's, 5 % of each clock's period. The
-worst clock-pin slew at TT is 50.7 ps (run 010) against 60 ps, over 10,659 (run 010) clock pins.
+worst clock-pin slew at TT against 60 ps was not available from run 012.
 
 SRAM clock advance
 ------------------
@@ -73,13 +75,12 @@ SRAM's clock pin is fed from that net. The SRAM then captures its inputs ahead o
 covers much of its 50 ps input hold at FF, and the read paths gain the same time that the input setup
 paths lose.
 
-In run 007 the SRAM clock pins were clocked at 139 to 143 ps (run 007) against about 270 to 377 ps
-(run 007) at the registers (design review, DV-1), and the ECOs of runs 007 and 009 moved no cell or
-wire. The write-enable, address and data registers of a wrapper sit behind its input clock gate on a
-branch of their own, so the advance over them can be much smaller. At FF the write-enable register of
-``u_est_mem0`` is clocked only 8.5 ps (run 010) after its SRAM, and hold buffers cover the rest of the
-input hold. The final netlist holds 3,268 (run 010) hold buffers, of which 269 (run 010) drive SRAM
-inputs.
+The arrangement follows the design review (DV-1). The clock tree stage's own report, with estimated
+wires, gives 136 ps for the earliest SRAM clock pin and 374 ps for the latest register, on the rising
+edge. The write-enable, address and data registers of a wrapper sit behind its input clock gate on a
+branch of their own, so the advance over them can be much smaller. The clock advance at FF over the
+wrapper registers was not available from the sign-off timing reports of run 012. The final netlist
+holds 2,883 hold buffers, of which 140 drive SRAM inputs.
 
 Nothing of this reaches the ports, since every SRAM path starts and ends inside the block. A chip that
 replaces the kit's SRAM models with its own must check the SRAM input hold again, because the advance
@@ -148,32 +149,32 @@ to their first register and outputs from their last.
      - Input hold at FF (ps)
      - Output hold at FF (ps)
    * - Descriptor
-     - 97.1 (run 010)
-     - 190.6 (run 010)
-     - 9.3 (run 010)
-     - 78.4 (run 010)
+     - not available
+     - not available
+     - not available
+     - not available
    * - REs
-     - 173.2 (run 010)
-     - 189.1 (run 010)
-     - 11.5 (run 010)
-     - 87.9 (run 010)
+     - not available
+     - not available
+     - not available
+     - not available
    * - Symbols
-     - 13.3 (run 010)
-     - 103.1 (run 010)
-     - 13.3 (run 010)
-     - 56.1 (run 010)
+     - not available
+     - not available
+     - not available
+     - not available
    * - APB
-     - 2,250.2 (run 010)
-     - 2,125.5 (run 010)
-     - 12.4 (run 010)
-     - 42.7 (run 010)
+     - not available
+     - not available
+     - not available
+     - not available
    * - Scan, functional mode
-     - 297.5 (run 010)
-     - 264.2 (run 010)
-     - 0.4 (run 010)
-     - 38.2 (run 010)
+     - not available
+     - not available
+     - not available
+     - not available
 
-The symbol input is ``sym_tready``, whose 13.3 ps (run 010) at SS is the tightest setup at a port.
+The setup at the ports was not available from run 012.
 The worst output setup of the streams is on the handshake outputs (``desc_tready``, ``re_tready``,
 ``sym_tvalid``), whose registered value is gated by the port reset synchronizer's output.
 
@@ -182,16 +183,14 @@ Hold margin
 
 An input hold slack is the time by which the chip may deliver an input earlier than the mean clock
 arrival, and an output hold slack the time that an output stays unchanged after it. The chip's own
-clock skew between a neighbour and this block must fit inside them. Inside the block the worst hold
-at FF is 3.5 ps (run 010) on an SRAM input (``u_est_mem0``, write enable) and 3.8 ps (run 010)
-between registers. The worst hold of the whole block is 0.4 ps (run 010) at FF, from ``scan_in[1]``
-to the scan input of a register in ``re_in``.
+clock skew between a neighbour and this block must fit inside them. The worst hold at FF of run 012
+was not available, because its sign-off report had not been written.
 
 Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps worse
-than the same block timed alone (sign-off command help, Closing). The block should therefore
-leave at least 6 ps of hold at FF inside and at its ports. The margin it leaves now is 0.4 ps (run 010)
-at the ports and 3.5 ps (run 010) inside. Until a run leaves that margin, the chip must time hold flat
-through the block's netlist and SPEF and not from its Liberty models alone.
+than the same block timed alone (sign-off command help, Closing). The block should therefore leave at
+least 6 ps of hold at FF inside and at its ports. The margin that run 012 leaves is not known here, so
+the chip must time hold flat through the block's netlist and SPEF and not from its Liberty models
+alone.
 
 Resets
 ======
@@ -263,10 +262,10 @@ domain, and none ends on a synchronizer's first stage. In functional mode ``scan
    * - 1 to 7
      - ``scan_in[i]``, ``scan_out[i]``
      - ``core_clk``
-     - 1,479 each
+     - 1,478 each, 1,479 on chain 4
 
-The lengths are those of the chain check on the stitched database (runs/007), 10,647 flops in all.
-The scan shift simulation of the routed netlist shifts through all eight chains (runs/009).
+The lengths are those of the chain check on the stitched database, 10,641 flops in all. The scan shift
+simulation of the routed netlist shifts through all eight chains.
 
 .. list-table::
    :header-rows: 1
@@ -289,16 +288,16 @@ In shift both clocks run at 10 ns and come from separate tester channels, so the
 one-period bound. The shift SDC budgets 40 % of the period (4 ns) outside on every port, holds
 ``scan_en``, ``scan_mode`` and both port resets by case analysis, and is otherwise arranged like the
 functional one. In functional mode the scan ports keep a budget of 40 % of their own clock's period,
-while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 671.2 ps (run 010) of setup at
-SS. Its worst hold is the 0.4 ps (run 010) at FF on ``scan_in[1]`` given
-above, so the chip's scan routing must not bring ``scan_in`` earlier than the block's mean clock
-arrival.
+while ``scan_en`` and ``scan_mode`` are held low. The shift-mode slack of run 012 was not available,
+because its sign-off report had not been written.
 
 Abstract
 ========
 
-The abstract's size is the bounding box. Its obstructions cover the L only and leave the notch free on
-every layer.
+The abstract's size is the bounding box. Its obstructions cover the whole bounding box on M1 to M9,
+the notch included, because the abstract is written with every occupied layer bloated to the
+outline. A chip that places the neighbour's macros in the notch must therefore take the notch out of
+these obstructions or waive the overlap (see Notch).
 
 .. list-table::
    :header-rows: 1
@@ -308,21 +307,23 @@ every layer.
      - Pins
      - Layer
    * - West
-     - ``re_*`` (131) and ``desc_*`` (66) along the whole edge
+     - ``re_*`` (131) at y 92.93 to 109.08, ``desc_*`` (66) at y 92.83 to 205.08
      - M4
    * - East, below the notch
-     - ``sym_*`` (37) at y 2.16 to 122.04
+     - ``sym_*`` (37) at y 101.95 to 105.43
      - M4
    * - South
-     - ``scan_*`` (18), ``core_clk`` and ``core_rst_n`` at x 56.28 to 144.11, ``apb_*`` (81),
-       ``apb_clk``, ``apb_rst_n`` and ``irq`` at x 177.55 to 221.24
+     - ``scan_*`` (18) at x 56.54 to 112.63, ``core_clk`` at x 56.46, ``core_rst_n`` at x 111.66,
+       ``apb_*`` (81) at x 178.37 to 186.36, ``apb_clk`` at x 185.58, ``apb_rst_n`` at x 185.49,
+       ``irq`` at x 181.93
      - M5
    * - North and notch edges
      - None
      -
 
-Coordinates are in um from the south-west corner of the block. The spans are the regions that the
-pins are placed in, and no pin lies within 2.16 um of a corner. The exact positions are in the LEF.
+Coordinates are in um from the south-west corner of the block. A span runs from the outer edge of its
+first pin to that of its last, as the placer put them in the abstract of run 012, and a single pin is
+given by its centre. The nearest pin lies 2.28 um from a corner. The exact positions are in the LEF.
 
 Power
 =====
@@ -339,16 +340,17 @@ them. Signals inside the block use M1 to M7, so no layer is left free for chip s
      - Width and pitch
      - Extent
    * - M9, vertical
-     - 10
+     - 10 VDD, 11 VSS
      - 1.6 um at 21.6 um
-     - y 1.07 to 206.29, or to 123.20 for the three straps below the notch
+     - y 1.07 to 206.29, or to 123.20 for the straps below the notch (three VDD, four VSS)
    * - M8, horizontal
      - 10
      - 1.6 um at 21.6 um
-     - x 1.08 to 223.02, or to 144.69 for the four straps beside the notch
+     - x 1.08 to 223.29, or to 144.85 for the four straps a rail beside the notch
 
-VDD straps start at x 8.88 on M9 and y 6.88 on M8, and each VSS strap lies 2.6 um below or to the
-left of a VDD strap. Every strap is a pin of the abstract.
+VDD straps start at x 8.88 on M9 and y 6.88 on M8, and each VSS strap lies 2.6 um below or to the left
+of a VDD strap. The last VSS strap on M9, at x 222.28, has no VDD strap beside it, because one 2.6 um
+further would lie outside the die. Every strap is a pin of the abstract.
 
 The block's static IR drop of at most 3 % per rail is counted from its M8 and M9 pins. The drop of the
 chip grid down to those pins adds to it, so the chip's own budget for each rail must leave the block
@@ -362,16 +364,14 @@ its share.
      - Value
      - Basis
    * - Power on the workload
-     - 69.6 mW (run 010), of which 15.9 mW (run 010) in the clock network and 1.1 mW (run 010)
-       leakage
+     - not available
      - Bench run ``test=workload`` (16 PRBs, 14 symbols, hopping) at 888 ps and 4 ns, at TT, on the
-       final netlist with its parasitics, over 104.2 us (run 010) of simulated time
+       final netlist with its parasitics
    * - Static IR drop, VDD
-     - 1.14 % (run 010), 8.0 mV (run 010)
-     - The same power, with ideal supplies at the M9 pins. The worst point is the SRAM clock
-       buffer of ``u_est_mem1``.
+     - not available
+     - The same power, with ideal supplies at the M9 pins.
    * - Static IR drop, VSS
-     - 1.13 % (run 010), 7.9 mV (run 010)
+     - not available
      - As for VDD
 
 Both figures are estimates. The SRAMs have a typical view only, and their power is taken as stated,
@@ -381,7 +381,7 @@ without cell delays, which leaves out glitch power.
 Notch
 =====
 
-The notch is x 145.692 to 224.100 and y 124.200 to 207.360 (78.408 x 83.160 um), at the north-east
+The notch is x 145.854 to 224.370 and y 124.200 to 207.360 (78.516 x 83.160 um), at the north-east
 corner. It belongs to the neighbouring PRACH detector's SRAMs. The block places no cell, wire, strap
 or pin in it and carries routing blockages on M1 to M9 there. The kit's technology LEF defines no
 overlap layer, so the abstract cannot describe the L to a placer. The chip floorplan must accept the
@@ -398,9 +398,8 @@ the trivial output 0 of each group, which bypasses the rotator.
 
 The specification asks for the worst slack of every read, write and bypass path at both corners on
 the routed design. ``make rf-paths`` times them with OpenSTA on the final netlist and its SPEF, under
-the functional SDC, and writes build/flow/checks/rf_paths.csv. The figures below are taken from that
-table for the routed database that run 010 signed off at commit fe1c247. The table was written with
-the project's own checks of run 009, on that same database.
+the functional SDC, and writes build/flow/checks/rf_paths.csv. The figures below are taken from the
+table that run 012 wrote.
 
 A read port's figure is the worse of its two paths, from the entries and from its read address. A
 write port's is the worse of its paths into the entries and into the entries' clock-gate enables. The
@@ -416,50 +415,50 @@ address and enable to the read data.
      - Hold at FF (ps)
      - Setup limited by
    * - Read port 0
-     - 44.7 (run 010)
-     - 81.7 (run 010)
+     - 22.7
+     - 94.0
      - Address
    * - Read port 1
-     - 14.1 (run 010)
-     - 89.3 (run 010)
+     - 10.0
+     - 97.0
      - Address
    * - Read port 2
-     - 34.3 (run 010)
-     - 83.6 (run 010)
+     - 22.8
+     - 92.3
      - Address
    * - Read port 3
-     - 61.8 (run 010)
-     - 90.9 (run 010)
+     - 3.6
+     - 97.2
      - Address
    * - Read port 4
-     - 20.8 (run 010)
-     - 80.1 (run 010)
+     - 6.2
+     - 92.3
      - Address
    * - Read port 5
-     - 52.1 (run 010)
-     - 85.7 (run 010)
+     - 55.5
+     - 69.1
      - Address
    * - Write port 0
-     - 73.6 (run 010)
-     - 61.4 (run 010)
+     - 81.9
+     - 57.0
      - Gate enable
    * - Write port 1
-     - 8.3 (run 010)
-     - 59.2 (run 010)
-     - Entries
+     - 16.1
+     - 53.4
+     - Gate enable
    * - Write port 2
-     - 13.3 (run 010)
-     - 40.4 (run 010)
+     - 17.6
+     - 36.1
      - Gate enable
    * - Write-to-read bypass
-     - 97.2 (run 010)
-     - 67.2 (run 010)
-     - Write port 2 to read port 2
+     - 83.5
+     - 81.3
+     - Write port 0 to read port 3
 
-Every path meets setup at SS and hold at FF. The worst setup is write port 1 at 8.3 ps (run 010) and
-the worst hold write port 2 at 40.4 ps (run 010). The bypass's worst hold is from write port 1 to read
-port 4. The table in build/flow/checks also gives hold at SS
-and setup at FF for each path part. No SRAM lies on these paths.
+Every path meets setup at SS and hold at FF. The worst setup is read port 3 at 3.6 ps and the worst
+hold write port 2 at 36.1 ps. The bypass's worst hold is from write port 2 to read port 5. The table
+in build/flow/checks also gives hold at SS and setup at FF for each path part. No SRAM lies on these
+paths.
 
 Read to rotated write-back
 --------------------------
@@ -519,8 +518,8 @@ describe the same netlist.
    * - ``pucch_rx.lef``
      - None
      - The final database
-     - The kit's technology LEF. Pins and obstructions on the bounding box, with the notch left open
-       (see Notch).
+     - The kit's technology LEF. Pins on the bounding box, and obstructions over the whole bounding
+       box, the notch included (see Abstract).
    * - ``pucch_rx.v``
      - None
      - The final database, without tap and filler cells
