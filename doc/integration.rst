@@ -78,9 +78,10 @@ paths lose.
 The arrangement follows the design review (DV-1). The clock tree stage's own report, with estimated
 wires, gives 136 ps for the earliest SRAM clock pin and 374 ps for the latest register, on the rising
 edge. The write-enable, address and data registers of a wrapper sit behind its input clock gate on a
-branch of their own, so the advance over them can be much smaller. The clock advance at FF over the
-wrapper registers was not available from the sign-off timing reports of run 012. The final netlist
-holds 2,883 hold buffers, of which 140 drive SRAM inputs.
+branch of their own, so the advance over them can be much smaller. At FF the data register of
+``u_est_mem1`` is clocked only 8.3 ps after its SRAM, on the path with the worst SRAM input hold, and
+hold buffers cover the rest of the input hold. The final netlist holds 2,883 hold buffers, of which
+140 drive SRAM inputs.
 
 Nothing of this reaches the ports, since every SRAM path starts and ends inside the block. A chip that
 replaces the kit's SRAM models with its own must check the SRAM input hold again, because the advance
@@ -149,32 +150,32 @@ to their first register and outputs from their last.
      - Input hold at FF (ps)
      - Output hold at FF (ps)
    * - Descriptor
-     - not available
-     - not available
-     - not available
-     - not available
+     - 98.5
+     - 186.2
+     - 14.4
+     - 76.5
    * - REs
-     - not available
-     - not available
-     - not available
-     - not available
+     - 191.4
+     - 184.8
+     - 15.5
+     - 81.2
    * - Symbols
-     - not available
-     - not available
-     - not available
-     - not available
+     - 32.5
+     - 80.9
+     - 13.3
+     - 56.9
    * - APB
-     - not available
-     - not available
-     - not available
-     - not available
+     - 2,250.4
+     - 2,133.0
+     - 13.4
+     - 42.5
    * - Scan, functional mode
-     - not available
-     - not available
-     - not available
-     - not available
+     - 306.0
+     - 298.6
+     - 2.8
+     - 39.8
 
-The setup at the ports was not available from run 012.
+The symbol input is ``sym_tready``, whose 32.5 ps at SS is the tightest setup at a port.
 The worst output setup of the streams is on the handshake outputs (``desc_tready``, ``re_tready``,
 ``sym_tvalid``), whose registered value is gated by the port reset synchronizer's output.
 
@@ -183,14 +184,18 @@ Hold margin
 
 An input hold slack is the time by which the chip may deliver an input earlier than the mean clock
 arrival, and an output hold slack the time that an output stays unchanged after it. The chip's own
-clock skew between a neighbour and this block must fit inside them. The worst hold at FF of run 012
-was not available, because its sign-off report had not been written.
+clock skew between a neighbour and this block must fit inside them. Inside the block the worst hold at
+FF is 2.9 ps on an SRAM input (``u_est_mem1.u_macro/wd_in[60]``) and 3.7 ps between registers (from
+``u_xform.g_lane[0].u_rot.out_data[11]`` to ``u_xform.u_rf.entry[338]``). At the ports the worst hold
+at FF is 2.8 ps on an input (from ``scan_in[1]`` to ``u_re_in.dmrs_beat[71]``) and 39.8 ps on an
+output (from ``u_est_mem0.rd_out[6]`` to ``scan_out[7]``).
 
 Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps worse
 than the same block timed alone (sign-off command help, Closing). The block should therefore leave at
-least 6 ps of hold at FF inside and at its ports. The margin that run 012 leaves is not known here, so
-the chip must time hold flat through the block's netlist and SPEF and not from its Liberty models
-alone.
+least 6 ps of hold at FF inside and at its ports. The margin it leaves in run 012 is 2.8 ps at the
+ports and 2.9 ps inside. It falls short of 6 ps at the ports and inside, so until a run leaves that
+margin, the chip must time hold flat through the block's netlist and SPEF and not from its Liberty
+models alone.
 
 Resets
 ======
