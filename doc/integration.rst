@@ -5,25 +5,28 @@ Integration notes
 pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding box of 224.370 x
 207.360 um. The notch is cut from (145.854, 124.200) to the north-east corner, which leaves an L of
 39,996 um2. The flow sizes the outline from the synthesized cell area, so it is 0.270 um wider than
-the 224.100 x 207.360 um at RTL freeze (plan, Floorplan). The SoC carries eight of them, one per cell
-group. Each abuts the RE front end on its west edge, sends its symbols east to the demapper past the
-notch, and takes APB, scan, clocks and resets on its south edge. The ports and their behaviour are
-specified in the `interface specification <interface.rst>`__, and the floorplan in the `plan
-<plan.rst>`__ (Floorplan).
+the 224.100 x 207.360 um at RTL freeze (plan, Floorplan).
+The SoC carries eight of them, one per cell group. Each abuts the RE front end on its west edge, sends
+its symbols east to the demapper past the notch, and takes APB, scan, clocks and resets on its south
+edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
+and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-Figures measured on the layout are those of run 012, the closing run, which was made with ``make
-signoff`` from an empty build folder at commit 27babbc. A figure from any other run names that run.
-Run 012's sign-off report was not available when these notes were brought up to date, so every figure
-that comes from it is marked as not available, and the block is not signed off.
+Figures measured on the layout are those of run 012, the closing run, which was made with
+``make signoff`` from an empty build folder at commit 27babbc. A figure from any other run names
+that run. Run 012's sign-off run ended SIGNOFF FAIL, so the block is not signed off. Its
+``electrical`` check failed on 35 pins over the 320 ps slew limit at SS (worst 469 ps) and 14 at TT
+(worst 337 ps), ``goals`` on the die area (46,525 um2 against at most 46,470 um2), and ``slack`` on
+a row of the open items under which nothing fails any more. Setup and hold are met at every corner,
+and ``mutants`` is open at 23 of 30.
 
 Clocks
 ======
 
 * ``core_clk`` runs at 1.125 GHz (888 ps) and ``apb_clk`` at 250 MHz. The two are asynchronous and may
   have any phase and ratio. In scan shift both run at 100 MHz.
-* ``core_clk`` enters on the south edge under the spine at x 56.46, and ``apb_clk`` at
-  x 185.58 among the APB pins. The buffers that each clock port drives are placed next to its
-  pin, so that the port sees a short net.
+* ``core_clk`` enters on the south edge under the spine at x 56.46, and ``apb_clk`` at x 185.58
+  among the APB pins. The buffers that each clock port drives are placed next to its pin, so that
+  the port sees a short net.
 * The tree is built from ``BUFx12f``, ``BUFx8`` and ``BUFx4`` SLVT buffers and routed on M4 to M7.
   Each register-file entry, each pipeline group that can be idle and the input and read registers of
   each SRAM wrapper sit behind an ``ICGx1`` clock gate, whose test enable is ``scan_en``.
@@ -43,25 +46,25 @@ balance the neighbours' clocks to the arrival in the table at each corner.
      - SS
      - TT
      - FF
-   * - Mean ``core_clk`` arrival at the port registers (ps)
-     - not available
-     - not available
-     - not available
+   * - Mean ``core_clk`` arrival at the 267 port registers (ps)
+     - 292.4
+     - 228.6
+     - 195.0
    * - Largest distance from that mean (ps), at most 44.4
-     - not available
-     - not available
-     - not available
-   * - Mean ``apb_clk`` arrival at the port registers (ps)
-     - not available
-     - not available
-     - not available
+     - 25.9
+     - 23.4
+     - 23.2
+   * - Mean ``apb_clk`` arrival at the 69 port registers (ps)
+     - 76.4
+     - 58.3
+     - 48.7
    * - Largest distance from that mean (ps), at most 200
-     - not available
-     - not available
-     - not available
+     - 1.8
+     - 1.9
+     - 2.0
 
-The limit on the distance from the mean is the sign-off's, 5 % of each clock's period. The
-worst clock-pin slew at TT against 60 ps was not available from run 012.
+The limit on the distance from the mean is the sign-off's, 5 % of each clock's period. The worst
+clock-pin slew at TT is 41.8 ps against 60 ps, over 10,653 clock pins.
 
 SRAM clock advance
 ------------------
@@ -192,10 +195,9 @@ output (from ``u_est_mem0.rd_out[6]`` to ``scan_out[7]``).
 
 Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps worse
 than the same block timed alone (sign-off command help, Closing). The block should therefore leave at
-least 6 ps of hold at FF inside and at its ports. The margin it leaves in run 012 is 2.8 ps at the
-ports and 2.9 ps inside. It falls short of 6 ps at the ports and inside, so until a run leaves that
-margin, the chip must time hold flat through the block's netlist and SPEF and not from its Liberty
-models alone.
+least 6 ps of hold at FF inside and at its ports. Run 012 leaves 2.8 ps at the ports and 2.9 ps
+inside, both short of that. Until a run leaves that margin, the chip must time hold flat through the
+block's netlist and SPEF and not from its Liberty models alone.
 
 Resets
 ======
@@ -293,8 +295,9 @@ In shift both clocks run at 10 ns and come from separate tester channels, so the
 one-period bound. The shift SDC budgets 40 % of the period (4 ns) outside on every port, holds
 ``scan_en``, ``scan_mode`` and both port resets by case analysis, and is otherwise arranged like the
 functional one. In functional mode the scan ports keep a budget of 40 % of their own clock's period,
-while ``scan_en`` and ``scan_mode`` are held low. The shift-mode slack of run 012 was not available,
-because its sign-off report had not been written.
+while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 571.3 ps of setup at SS. Its worst
+hold is 2.8 ps at FF, from ``scan_in[1]`` to ``u_re_in.dmrs_beat[71]``, so the chip's scan routing
+must not bring ``scan_in`` earlier than the block's mean clock arrival.
 
 Abstract
 ========
@@ -369,14 +372,15 @@ its share.
      - Value
      - Basis
    * - Power on the workload
-     - not available
+     - 69.9 mW, of which 15.9 mW in the clock network and 1.1 mW leakage
      - Bench run ``test=workload`` (16 PRBs, 14 symbols, hopping) at 888 ps and 4 ns, at TT, on the
-       final netlist with its parasitics
+       final netlist with its parasitics, over 104.2 us of simulated time
    * - Static IR drop, VDD
-     - not available
-     - The same power, with ideal supplies at the M9 pins.
+     - 1.05 %, 7.3 mV
+     - The same power, with ideal supplies at the M9 pins. The worst point is on the SRAM of
+       ``u_pass_mem1``.
    * - Static IR drop, VSS
-     - not available
+     - 1.07 %, 7.5 mV
      - As for VDD
 
 Both figures are estimates. The SRAMs have a typical view only, and their power is taken as stated,
