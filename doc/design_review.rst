@@ -155,8 +155,10 @@ added DR-13 onward.
        buffers make up the rest (flow/cts.tcl). The input setup paths lose that time and the read
        paths gain it.
      - As DR-12
-     - Built in run 007. The SRAM clock pins are clocked at 139 to 143 ps against about 270 to 377 ps
-       at the registers, and their inputs need 269 hold buffers.
+     - Built in run 007, where the SRAM clock pins were clocked at 139 to 143 ps against about 270
+       to 377 ps at the registers and their inputs needed 269 hold buffers. In run 012 the earliest
+       SRAM clock pin is at 136 ps, the latest register at 374 ps, and 140 hold buffers drive SRAM
+       inputs.
    * - DR-13
      - Length 192, two allocations overlapping. B's time IDFT leaves antenna 0's taps in a pass memory,
        a data IDFT of A takes the engine before B's DFT back and writes that memory, and the DFT back
