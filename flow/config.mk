@@ -15,8 +15,13 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*
 export UTILIZATION = 0.52
 export NOTCH_WIDTH = 0.35
 export NOTCH_HEIGHT = 0.40
-# Outline aspect (height over width) of the architecture's first cut, 166 um by 176 um
-export ASPECT = 0.943
+# The frozen outline: the L that the frozen RTL's cells and SRAMs fill at the starting utilization,
+# with the aspect (0.943) of the architecture's first cut, as run 007 derived it. Its area,
+# 224.100 x 207.360 um = 46,469.4 um2, is the specification's die-area goal, so the floorplan takes
+# it as given. UTILIZATION is the specification's starting utilization that check-floorplan holds
+# the netlist to over this core.
+export DIE_WIDTH = 224.100
+export DIE_HEIGHT = 207.360
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -24,13 +24,14 @@ stage_report 5_eco_before
 # VT SWAPS
 # The three flavours of a cell share its layout but for the implant, so a swap needs no new
 # placement or routing. Setup misses at SS take a faster flavour on every cell of the failing
-# path, and hold misses at FF a slower one on cells with setup slack to spare. SLVT stays below
-# 24 % of the cells, a point under the specification's limit.
+# path, and hold misses at FF or SS a slower one on cells with setup slack to spare. SLVT stays
+# below 24 % of the cells, a point under the specification's limit. Hold is repaired to 5 ps,
+# since a top reads hold inside a block 4 to 6 ps worse than the block alone.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set slvt_limit 0.24
 set setup_margin 2.0
-set hold_margin 2.0
+set hold_margin 5.0
 set hold_guard 5.0
 set setup_guard 15.0
 
@@ -99,9 +100,11 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
   }
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
-                      -group_path_count 5000 -endpoint_path_count 1] {
-    lappend candidates {*}[path_cells $path_end]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                        -group_path_count 5000 -endpoint_path_count 1] {
+      lappend candidates {*}[path_cells $path_end]
+    }
   }
   set slow_down {}
   foreach cell $candidates {

@@ -16,9 +16,12 @@ link_design $::env(DESIGN)
 set block [ord::get_db_block]
 
 # OUTLINE
-# The L holds the synthesized cells and the six SRAMs at the starting utilization over its core.
-# Its bounding box keeps the aspect of the architecture's first cut, and the notch takes the
-# north-east corner of the die. The core sits 1.08 um inside the die and the notch on every side.
+# The die is the frozen outline (config.mk), whose area is the specification's die-area goal: the
+# L that holds the frozen RTL's synthesized cells and the six SRAMs at the starting utilization, with
+# the aspect of the architecture's first cut and the notch in the north-east corner. Run 012 derived
+# the outline from each netlist's cell area instead, and the RTL changes after the freeze made the
+# die 0.27 um wider than the goal allows. The utilization that this netlist gives over the frozen
+# core is printed here and held to the specification's by scripts/check_floorplan.tcl.
 set report [read [open $out/1_synth.rpt]]
 if {![regexp "Chip area for module '\\\\$::env(DESIGN)': (\[0-9.\]+)" $report -> cell_area]} {
   error "no cell area for $::env(DESIGN) in $out/1_synth.rpt"
@@ -30,21 +33,25 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-set l_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set notch_share [expr {$::env(NOTCH_WIDTH) * $::env(NOTCH_HEIGHT)}]
 set margin 1.08
 
-# The height is on 4.32 um so that rows pair up and the SRAMs' M4 pins land on track. The wide
-# leg must hold an 84 um SRAM and 14 um of rows above it, which sets the least height when the
-# cells alone would give a lower outline. The width then gives the L its area.
+# The height is on 4.32 um so that rows pair up and the SRAMs' M4 pins land on track, and the width
+# on the 0.054 um site. The wide leg must hold an 84 um SRAM and 14 um of rows above it.
 set site_width 0.054
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
 set least_height [expr {ceil((98.0 + 2 * $margin) / (1.0 - $::env(NOTCH_HEIGHT)) / 4.32) * 4.32}]
-set height [expr {round(sqrt($l_area / (1.0 - $notch_share) * $::env(ASPECT)) / 4.32) * 4.32}]
-set height [expr {max($height, $least_height)}]
-set width [expr {($l_area + 2 * $margin * ($height - 2 * $margin)) / ($height - 2 * $margin - $notch_share * $height)}]
-set width [expr {round($width / $site_width) * $site_width}]
+if {abs($height / 4.32 - round($height / 4.32)) > 1e-6 || abs($width / $site_width - round($width / $site_width)) > 1e-6} {
+  error "die $width x $height is off the 4.32 um height or 0.054 um site grid"
+}
+if {$height < $least_height} {
+  error "die height $height is under the $least_height um that the wide leg's SRAM needs"
+}
 set notch_x [expr {$width - round($width * $::env(NOTCH_WIDTH) / $site_width) * $site_width}]
 set notch_y [expr {$height - round($height * $::env(NOTCH_HEIGHT) / 0.54) * 0.54}]
+set l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+puts [format "Outline %.3f x %.3f um, core L %.0f um2: synthesized cells %.0f um2 and SRAMs %.0f um2 fill %.1f %%" \
+  $width $height $l_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $kit_dir/openRoad/make_tracks.tcl

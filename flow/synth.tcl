@@ -16,6 +16,12 @@ hierarchy -check -top $design
 # ASAP7 at this size. Carry chains use the Kogge-Stone prefix for the same reason.
 set prefix_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -booth -extra-map $prefix_map -run :check
+# Each module is mapped on its own below, so a constant that reaches a module through a port would
+# stay as buffers, inverters and gates whose inputs are all tied (run 012: 78 such cells, one
+# inverter of a tie driving 25 loads that no repair sees, since timing treats the net as a
+# constant). opt_hier carries constants and unused outputs across the module boundaries first.
+opt_hier
+opt
 opt_clean -purge
 
 # Registers are named after the wires they drive, so that equivalence can pair them.
