@@ -14,7 +14,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_layout.png
-eco: $(FLOW_BUILD)/5_eco.odb
+eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
@@ -36,8 +36,13 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_TCL)
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/5_eco.log flow/eco.tcl
 
+# Buffers and sizing with an incremental route for the slew, setup and hold misses that the swaps
+# leave. With none left it writes the database unchanged.
+$(FLOW_BUILD)/5_eco_route.odb: $(FLOW_BUILD)/5_eco.odb flow/eco_route.tcl $(STAGE_TCL)
+	$(OPENROAD) -log $(FLOW_BUILD)/5_eco_route.log flow/eco_route.tcl
+
 # finish.tcl writes the final database, DEF and netlist, then streams the GDS
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco.odb flow/finish.tcl flow/stream_gds.py $(FLOW_TCL)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco_route.odb flow/finish.tcl flow/stream_gds.py $(FLOW_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.gds

@@ -55,6 +55,8 @@ module xform_bfly #(
   logic issue_two;                      // k = 2
   logic issue_outer;                    // k = 1 or 4
   logic issue_plus;                     // operand sign of output k and the direction
+  logic issue_plus_re;                  // copy of issue_plus for the radix-4 real sum
+  logic issue_plus_im;                  // copy of issue_plus for the radix-4 imaginary sum
   logic [13:0] angle_sum;
 
   always_ff @(posedge clk) begin
@@ -98,13 +100,26 @@ module xform_bfly #(
       issue_angle <= step;
       issue_two <= 1'b0;
       issue_outer <= 1'b1;
-      issue_plus <= !dft;
     end else if (issue) begin
       issue_k <= issue_k + 3'd1;
       issue_angle <= (angle_sum >= 14'd8640) ? 13'(angle_sum - 14'd8640) : angle_sum[12:0];
       issue_two <= issue_k == 3'd1;
       issue_outer <= issue_k == 3'd3;
+    end
+  end
+
+  // The radix-4 sums take their sign from copies of their own, apart from the hundred-odd selects
+  // of issue_plus, whose buffer chain made the sums miss setup at global route. The keep stops
+  // synthesis from merging the three registers again.
+  (* keep *) always_ff @(posedge clk) begin
+    if (load) begin
+      issue_plus <= !dft;
+      issue_plus_re <= !dft;
+      issue_plus_im <= !dft;
+    end else if (issue) begin
       issue_plus <= (issue_k == 3'd1 && group_radix != 3'd3) ^ group_dft;
+      issue_plus_re <= (issue_k == 3'd1 && group_radix != 3'd3) ^ group_dft;
+      issue_plus_im <= (issue_k == 3'd1 && group_radix != 3'd3) ^ group_dft;
     end
   end
 
@@ -153,8 +168,8 @@ module xform_bfly #(
           x0_im = 20'(x_q[0]) - 20'(x_q[1]) + 20'(x_q[2]) - 20'(x_q[3]);
         end else begin
           // (x0 - x2) +- j (x1 - x3), the sign set by k and the direction
-          x0_re = 20'(x_i[0]) - 20'(x_i[2]) + (issue_plus ? 20'(x_q[3]) - 20'(x_q[1]) : 20'(x_q[1]) - 20'(x_q[3]));
-          x0_im = 20'(x_q[0]) - 20'(x_q[2]) + (issue_plus ? 20'(x_i[1]) - 20'(x_i[3]) : 20'(x_i[3]) - 20'(x_i[1]));
+          x0_re = 20'(x_i[0]) - 20'(x_i[2]) + (issue_plus_re ? 20'(x_q[3]) - 20'(x_q[1]) : 20'(x_q[1]) - 20'(x_q[3]));
+          x0_im = 20'(x_q[0]) - 20'(x_q[2]) + (issue_plus_im ? 20'(x_i[1]) - 20'(x_i[3]) : 20'(x_i[3]) - 20'(x_i[1]));
         end
       end
       3'd3: begin
