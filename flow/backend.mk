@@ -37,7 +37,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/5_eco.log flow/eco.tcl
 
 # Buffers and sizing with an incremental route for the slew, setup and hold misses that the swaps
-# leave. With none left it writes the database unchanged.
+# leave. When the repair changes no cell it writes the database unchanged.
 $(FLOW_BUILD)/5_eco_route.odb: $(FLOW_BUILD)/5_eco.odb flow/eco_route.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/5_eco_route.log flow/eco_route.tcl
 

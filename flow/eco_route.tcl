@@ -25,18 +25,13 @@ set block [ord::get_db_block]
 stage_report 5_eco_route_before
 
 # WHAT THE VT SWAPS LEFT
-set hold_margin 5.0
+set hold_margin 6.0
 set slew_count [sta::max_slew_violation_count]
 set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                           [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
 puts [format "eco_route: %d pins over the slew limit, setup %.1f ps, hold %.1f ps (margin %.1f ps)" \
   $slew_count $setup_slack $hold_slack $hold_margin]
-if {$slew_count == 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_margin} {
-  puts "eco_route: nothing left, the database is unchanged"
-  write_db $out/5_eco_route.odb
-  exit
-}
 
 # SNAPSHOT
 # Every net's pins and every cell's master before the repair, so that only the nets whose pins
@@ -62,9 +57,8 @@ foreach net [$block getNets] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
-if {$slew_count > 0} {
-  repair_design
-}
+# Sign-off extracts its own parasitics, so slew is repaired to 5 % under the limits.
+repair_design -slew_margin 5
 if {$setup_slack < 0.0} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_iterations 500
 }
@@ -72,19 +66,27 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal} 
   puts "eco_route: hold repair stopped: $message"
 }
 
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set moved $name 1
+  }
+}
+if {[dict size $moved] == 0} {
+  puts "eco_route: nothing to repair, the database is unchanged"
+  write_db $out/5_eco_route.odb
+  exit
+}
+
 # LEGALIZATION
 # Cells that kept their master are locked, so that the placer moves only new and resized ones.
-set moved {}
 set statuses {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst isPlaced] && ![$inst isFixed]} {
-      dict set statuses $name [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend moved $name
+  if {![dict exists $moved $name] && [$inst isPlaced] && ![$inst isFixed]} {
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -95,7 +97,7 @@ check_placement
 
 # WIRES
 set touched {}
-foreach name $moved {
+foreach name [dict keys $moved] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   foreach iterm [$inst getITerms] {
@@ -120,7 +122,7 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-puts "eco_route: [llength $moved] new or resized cells, [dict size $touched] nets rerouted ($destroyed had wires)"
+puts "eco_route: [dict size $moved] new or resized cells, [dict size $touched] nets rerouted ($destroyed had wires)"
 global_route -end_incremental -congestion_report_file $out/5_eco_route_congestion.rpt
 
 # DETAILED ROUTE

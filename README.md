@@ -92,6 +92,7 @@ reason:
 | 3ca4f1a | the butterfly's output-0 sum masks its inputs by three bits registered with the group, not by comparing the group radix each cycle | 73 of the worst 200 endpoints at global route were on this sum (runs/011) |
 | e2db171 | the two low bits of M, always zero, are constants and not unreset flops | synthesis made them constant, so the rtl check's random runs began the two designs from different states (runs/009, `rtl:random`) |
 | 7963e14 | an assertion on the nine-cycle read to rotated write-back bound | the bound had no direct check (design review, DR-11); synthesis ignores assertions, so the netlist is unchanged |
+| dc4ec79 | the butterfly's radix-4 sums take their operand sign from two kept copies of `issue_plus` | `issue_plus` reached its 150 selects through a chain of ten buffers, and the sums missed setup by 35 ps at global route (runs/013) |
 
 ## Layout of the repository
 
@@ -124,7 +125,7 @@ signed off.
 | `make model-test`, `make budget`, `make cases` | model checks, cycle budget, bench vectors |
 | `make unit-front`, `make unit-back`, `make unit-xform`, `make unit-yosys` | unit benches, also on the RTL as Yosys reads it |
 | `make synth floorplan place` | the flow through placement, checkpoints in `build/flow/` |
-| `make grt`, `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views in `build/flow/views/` (GDS, abstract, netlist, SPEF, Liberty at SS, TT and FF, and an SDC for each mode) |
+| `make grt`, `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree, global and detailed routing, the two ECO stages on the routed database (Vt swaps, then sizing and buffers with an incremental route for what the swaps leave), fill and GDS, the hand-off views in `build/flow/views/` (GDS, abstract, netlist, SPEF, Liberty at SS, TT and FF, and an SDC for each mode) |
 | `make check-views` | reads every hand-off view back in a fresh OpenROAD session, and the GDS in KLayout |
 | `make signoff` | every stage to GDS and the hand-off views, the project's own checks on the routed design (scan shift, four-state reset, SLVT share, register-file paths, hold-buffer count, view read-back), each first seen to fail on a bad input, then the whole sign-off run |
 
