@@ -138,3 +138,23 @@ the macros.
      - 0 markers beyond stock rules on 97 windows
      - 13,300 (synthesis), 15,149 placed
      - 012-closing-signoff-run.rst
+   * - 013
+     - b05a464
+     - ``make signoff`` from an empty build folder, stopped in detailed routing
+     - -35.1 at global route
+     - not recorded
+     - -1.4 ps FF at global route
+     - 0
+     - not run
+     - 13,253
+     - 013-outline-constants-issue-sign.rst
+   * - 014
+     - dc4ec79, bb26814 from the ECO on
+     - ``make signoff`` from an empty build folder, whole sign-off run, SIGNOFF OPEN (mutants)
+     - +3.2 (sign-off, func SS)
+     - 0
+     - +5.3 ps FF (sign-off)
+     - 0
+     - 0 markers beyond stock rules on 97 windows
+     - 13,315 (synthesis), 15,196 placed
+     - 014-closing-signoff-run.rst

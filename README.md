@@ -9,18 +9,18 @@ AXI4-Stream output. APB on its own clock holds the configuration, counters and i
 
 ![Routed layout](runs/images/route_layout.png)
 
-The design is **not signed off**. Run 012 rebuilt it with one `make signoff` from an empty build
-folder at commit 27babbc (2 hours 33 minutes on 8 threads, peak 36.4 GB): synthesis, the flow to a
-routed and filled database, GDS and hand-off views, the project's own checks and the whole sign-off
-run in both modes at every corner. The sign-off run ends `SIGNOFF FAIL`: 24 checks pass; `slack`
-fails only because its old pending row no longer covers anything (setup now passes, and the row is
-gone); `electrical` fails on 35 pins over the slew limit, `goals` on a die 55 um2 over the frozen
-outline, and `mutants` is open. Each open item stands in `signoff/pending`. Release 1.0 is the
-database of run 012, built from commit 27babbc, and is not signed off.
+The design is **not signed off**: the mutants check is open. Run 014 rebuilt it with one
+`make signoff` from an empty build folder (3 hours 47 minutes on 8 threads, peak 40.5 GB):
+synthesis, the flow to a routed and filled database with both ECO stages, GDS and hand-off views,
+the project's own checks and the whole sign-off run in both modes at every corner. It started at
+commit dc4ec79, and the clone was brought to commit bb26814 (and 2e64a54 for the list of open items)
+before its ECO stages ran; those commits change only files that no earlier stage reads. The sign-off
+run ends `SIGNOFF OPEN`: 28 checks pass, and `mutants` (23 of 30 caught, 26 needed) is the one open
+item, with its reasons in `signoff/pending`. Setup, hold, slew, the die-area goal and the lock pass.
 
 ## Targets and results
 
-Figures are those of run 012 (`runs/signoff.csv`, `runs/012-closing-signoff-run.rst`) unless a
+Figures are those of run 014 (`runs/signoff.csv`, `runs/014-closing-signoff-run.rst`) unless a
 row names another run. Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view and stated power, so they are estimates.
 
@@ -30,23 +30,23 @@ view and stated power, so they are estimates.
 | Bench runs on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 gate-level runs | `bench`, `gatesim` |
 | RTL coverage, lines and branches | 90 % | 99.9 % of lines, 99.3 % of branches | `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), 17 of 20 in control | `mutants` |
-| Setup at SS, extracted | no negative slack | +3.6 ps (func), +571 ps (shift) | `slack` |
-| Hold at FF, extracted | no negative slack | +2.8 ps, with 2,883 hold buffers (140 on SRAM inputs) | `slack`, `make hold-buffers` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | 35 pins over 320 ps at SS (worst 469 ps) and 14 at TT (open); capacitance met | `electrical` |
-| Clock tree | skew and slew limits of the sign-off | 292 ps mean latency at SS, 61 ps skew, 41.8 ps worst clock-pin slew at TT | `clocks` |
-| Power on the workload | reported | 69.9 mW, of which 15.9 mW clock and 1.1 mW leakage (estimate) | `power` |
-| Static IR drop | at most 3 % per rail | 1.07 % (7.5 mV), an estimate on the SRAMs' stated power | `ir` |
+| Setup at SS, extracted | no negative slack | +3.2 ps (func), +570 ps (shift) | `slack` |
+| Hold, extracted | no negative slack | +5.3 ps at FF, +6.7 ps at TT, +9.6 ps at SS, with 3,459 hold buffers (216 on SRAM inputs) | `slack`, `make hold-buffers` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 279 ps at SS and 307 ps at FF against 320 ps | `electrical` |
+| Clock tree | skew and slew limits of the sign-off | 298 ps mean latency at the 267 core_clk port registers at SS, 34 ps port skew, 56.8 ps worst clock-pin slew at TT | `clocks` |
+| Power on the workload | reported | 69.3 mW (estimate) | `power` |
+| Static IR drop | at most 3 % per rail | 1.06 % (7.4 mV), an estimate on the SRAMs' stated power | `ir` |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean | `drc`, `lvs`, `routing` |
 | Equivalence, synthesized to final netlist | proved | proved | `equiv` |
-| Final netlist against the RTL | proved | 7 of 7; 549 of 32,712 compare points rest on random cycles | `rtl` |
-| Die area | at most 46,470 um2 (frozen outline) | 46,525 um2, 224.370 x 207.360 um (open) | `goals` |
+| Final netlist against the RTL | proved | 7 of 7; 531 of 32,718 compare points rest on random cycles | `rtl` |
+| Die area | at most 46,470 um2 (frozen outline) | 46,469 um2, 224.100 x 207.360 um | `goals` |
 | Signal routing layers | M1 to M7, supply on M8 and M9 | M2 to M7 for signals, M1 to M9 for supply | `routing` |
-| Register-file read, write and bypass paths | reported at SS and FF | worst setup +3.6 ps at SS, every path listed in the integration notes | `make rf-paths` |
-| SLVT share of cells | at most 25 % | 19.0 % | `make vt-share` |
-| Starting utilization over the L | 52 % | 52.0 % | `make check-floorplan` |
-| Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,598 | `size` |
-| Scan chains (one for apb_clk, seven balanced for core_clk, none ending on a synchronizer's first stage) | the chain check | passes with 294 apb_clk flops and 6 x 1,478 and 1,479 core_clk flops | `make check-chains` |
-| Scan shift through every chain, routed netlist | passes | 8 chains, 10,641 flops | `make scan-sim` |
+| Register-file read, write and bypass paths | reported at SS and FF | worst setup +9.9 ps at SS, every path listed in the integration notes | `make rf-paths` |
+| SLVT share of cells | at most 25 % | 18.6 % | `make vt-share` |
+| Starting utilization over the L | 52 % | 52.1 % | `make check-floorplan` |
+| Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,659 (100,990 without buffers and ties) | `size` |
+| Scan chains (one for apb_clk, seven balanced for core_clk, none ending on a synchronizer's first stage) | the chain check | passes with 294 apb_clk flops and 7 chains of 1,478 or 1,479 core_clk flops | `make check-chains` |
+| Scan shift through every chain, routed netlist | passes | 8 chains, 10,643 flops | `make scan-sim` |
 | No control output unknown after reset, routed netlist | passes | 6 outputs and 33 clock gates known | `make reset-xcheck` |
 | Hand-off views read back | every view loads | passes, and fails on each planted bad view | `make check-views` |
 | Constraints before routing | `signoff run --early` | passes in CI | `make ci` |
@@ -55,26 +55,30 @@ The specification estimates the block at about 50,000 cells, and the plan's firs
 53,700. Synthesis gave about twice that, mainly because a 16 x 16 multiply maps to about 1,700 cells
 and the combiner alone holds five, and the register file and the pass scheduler came out larger as
 well. The plan was therefore corrected to the measured count plus the hold buffers, about 111,600
-cells (plan, Size). The RTL of run 012 synthesizes to 110,598 cells.
+cells (plan, Size). The RTL of run 014 synthesizes to 110,659 cells.
 
-What is closed since run 010: setup (from -4.76 to +3.6 ps at SS, by the margins of run 011 and the
-registered butterfly masks, with extracted setup at -0.1 ps before the ECO), the rtl check (the low
-bits of M were unreset flops that synthesis made constant), and the hand-off views (both SDCs,
-read back by `make check-views`).
+What is closed since run 012:
+
+* Slew. The inverter of a tie cell that drove 25 loads came from a constant that reached a module
+  through a port, which per-module mapping could not fold. Synthesis now runs `opt_hier` first
+  (runs/013), and the routed ECO repairs slew to 5 % under the limits.
+* Die area. The floorplan takes the frozen outline instead of deriving it from the cell area.
+* Setup. The butterfly's radix-4 sums have their own copies of the sign register (dc4ec79), and the
+  Vt swaps close what extraction loses (runs/014).
+* Hold. Both ECO stages repair hold to 6 ps at SS and FF, and the routed ECO adds buffers where swaps
+  cannot. Sign-off reads +5.3 ps at FF.
+* The lock check passes (the clone lay inside the project's folder).
 
 What is open:
 
-* Slew: two nets. An INVx1 whose input is a tie cell drives 25 loads of a constant net, which the
-  flow's repairs left alone, and a second net misses by 7 ps. Both need a sizing ECO with an
-  incremental detailed route, which was not written or run in this session.
-* Die area: the floorplan derives the die from the synthesized area, and the RTL changes after the
-  freeze added 23 um2 of cells. The floorplan must take the frozen outline as given.
-* Mutants: 23 of 30. The seven survivors cannot reach a port in functional mode, by the reasons in
-  `signoff/pending`.
-* Hold at FF leaves 2.8 ps, less than the 4 to 6 ps that a top has lost in flat timing (integration
-  notes, Hold margin).
-* The lock check was not applicable in run 012, because the fresh clone lay outside the project's
-  folder; CI compares the lock on every landing.
+* Mutants: 23 of 30. None of the seven survivors changes a port in any cycle of the bench runs and
+  extra stall seeds, and the proof stops undecided at its CPU limit, which `patience` does not
+  raise. The reasons are in `signoff/pending`.
+* Hold at FF is 5.3 ps, 0.7 ps under the 6 ps that a top has read hold worse in flat timing
+  (integration notes, Hold margin).
+* Timing before the ECO: global route reached -1.6 ps (issue target +10 ps), and extracted setup
+  before the ECO was -47.4 ps on the sequence generator's table selects, which the Vt swaps closed.
+  The pre-ECO target of non-negative slack is not met.
 * DRC covers the 97 windows that the tool drew, not the whole die.
 
 The `signoff` command is the sign-off, and only its SIGNOFF PASS counts.
