@@ -141,10 +141,11 @@ added DR-13 onward.
        tree (see DV-1).
      - Fast-corner hold in the routed sign-off run, with the hold-buffer count in runs/ (a later
        milestone)
-     - Met in sign-off. Run 012 meets hold at FF (+2.8 ps in the sign-off run) with 2,883 hold
-       buffers, of which 140 drive SRAM inputs, against the 700 budgeted. The others pad short
-       flop-to-flop and scan paths. Run 007 had needed 3,268, 269 of them on SRAM inputs
-       (runs/010).
+     - Met in sign-off. Run 014 meets hold at FF (+5.3 ps in the sign-off run) with 3,459 hold
+       buffers, of which 216 drive SRAM inputs, against the 700 budgeted. The others pad short
+       flop-to-flop and scan paths. Against run 012's 2,883 (140 on SRAM inputs), the tree's repair
+       added 2,797 instead of 2,350 and global route 660 instead of 533, and the routed ECO two.
+       Run 007 had needed 3,268, 269 of them on SRAM inputs (runs/010).
    * - DV-1
      - The fix of DR-12 as reviewed hung the SRAM clock pins late on the register tree. A late macro
        clock moves the capture edge at the macro's inputs later than the launch from their wrapper
@@ -157,8 +158,9 @@ added DR-13 onward.
      - As DR-12
      - Built in run 007, where the SRAM clock pins were clocked at 139 to 143 ps against about 270
        to 377 ps at the registers and their inputs needed 269 hold buffers. In run 012 the earliest
-       SRAM clock pin is at 136 ps, the latest register at 374 ps, and 140 hold buffers drive SRAM
-       inputs.
+       SRAM clock pin was at 136 ps, the latest register at 374 ps, and 140 hold buffers drove SRAM
+       inputs. In run 014, 216 hold buffers drive SRAM inputs, and the worst hold at FF (+5.3 ps)
+       is an SRAM write-data input.
    * - DR-13
      - Length 192, two allocations overlapping. B's time IDFT leaves antenna 0's taps in a pass memory,
        a data IDFT of A takes the engine before B's DFT back and writes that memory, and the DFT back
