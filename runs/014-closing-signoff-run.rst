@@ -158,6 +158,23 @@ checks, scan shift through 8 chains (10,643 flops), four-state reset (6 outputs,
 SLVT 18.6 %, register-file paths (worst setup +9.9 ps at SS), 3,459 hold buffers (216 on SRAM
 inputs), and the read-back of every hand-off view.
 
+Mutants
+-------
+
+The same seven survivors (3, 4, 7, 9, 19, 26, 27 of the 'all' draw) remain, after three attempts:
+
+* Run 012's session traced each survivor to the ports with ``scan_en`` at 0 and found no path.
+* ``patience = 8`` (run 012's session, and again here under signoff 1.6d) left the proofs under
+  their 20 s and 46 s CPU limits: 23 of 30 both times (1,069 s and 815 s for the check).
+* Each survivor was applied to a scratch copy of the RTL and simulated over the twelve bench runs
+  and six more seeds of the stalls run, with every port and every SRAM request recorded at every
+  clock edge. All seven matched the unmutated design in every cycle, valid or not, although probes
+  showed each mutation active (mutant 4 changes ``est0_rdata`` in 7,500 cycles of one run, in
+  cycles that no unit samples). With ``scan_en`` high, mutant 9 does fail, but gatesim runs the same
+  bench on the scan-stitched netlist, where that would shift the chains.
+
+No test was added, since none catches a survivor. The reason for each stands in ``signoff/pending``.
+
 What was not checked
 --------------------
 
