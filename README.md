@@ -17,6 +17,8 @@ commit dc4ec79, and the clone was brought to commit bb26814 (and 2e64a54 for the
 before its ECO stages ran; those commits change only files that no earlier stage reads. The sign-off
 run ends `SIGNOFF OPEN`: 28 checks pass, and `mutants` (23 of 30 caught, 26 needed) is the one open
 item, with its reasons in `signoff/pending`. Setup, hold, slew, the die-area goal and the lock pass.
+Release 1.1 (tag v1.1, commit 2e64a54, the clone's state at the end of the run) is the database of
+run 014, and is not signed off.
 
 ## Targets and results
 
