@@ -2,29 +2,29 @@
 Integration notes
 =================
 
-pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding box of 224.370 x
-207.360 um. The notch is cut from (145.854, 124.200) to the north-east corner, which leaves an L of
-39,996 um2. The flow sizes the outline from the synthesized cell area, so it is 0.270 um wider than
-the 224.100 x 207.360 um at RTL freeze (plan, Floorplan).
+pucch_rx is a flat ASAP7 hard macro with an L-shaped outline inside a bounding box of 224.100 x
+207.360 um, the outline frozen with the RTL (plan, Floorplan). The notch is cut from (145.692,
+124.200) to the north-east corner, which leaves an L of 39,949 um2.
 The SoC carries eight of them, one per cell group. Each abuts the RE front end on its west edge, sends
 its symbols east to the demapper past the notch, and takes APB, scan, clocks and resets on its south
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
 and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-Figures measured on the layout are those of run 012, the closing run, which was made with
-``make signoff`` from an empty build folder at commit 27babbc. A figure from any other run names
-that run. Run 012's sign-off run ended SIGNOFF FAIL, so the block is not signed off. Its
-``electrical`` check failed on 35 pins over the 320 ps slew limit at SS (worst 469 ps) and 14 at TT
-(worst 337 ps), ``goals`` on the die area (46,525 um2 against at most 46,470 um2), and ``slack`` on
-a row of the open items under which nothing fails any more. Setup and hold are met at every corner,
-and ``mutants`` is open at 23 of 30.
+Figures measured on the layout are those of run 014, the closing run, which was made with
+``make signoff`` from an empty build folder (runs/014). The stages up to the detailed route ran at
+commit dc4ec79 and those from the ECO on at commit bb26814, and no stage before the ECO reads a file
+that differs between the two. The sign-off run read the open items of commit 2e64a54, which changes
+nothing else. A figure from any other run names that run. Run 014's sign-off run ended SIGNOFF OPEN
+(28 passed, open: ``mutants``), so the block is not signed off. ``mutants`` catches 23 of 30 mutants
+against the 85 % required. Setup and hold are met at every corner, no pin is over the slew limit,
+and the die area of 46,469 um2 meets the goal of at most 46,470 um2.
 
 Clocks
 ======
 
 * ``core_clk`` runs at 1.125 GHz (888 ps) and ``apb_clk`` at 250 MHz. The two are asynchronous and may
   have any phase and ratio. In scan shift both run at 100 MHz.
-* ``core_clk`` enters on the south edge under the spine at x 56.46, and ``apb_clk`` at x 185.58
+* ``core_clk`` enters on the south edge under the spine at x 56.36, and ``apb_clk`` at x 185.39
   among the APB pins. The buffers that each clock port drives are placed next to its pin, so that
   the port sees a short net.
 * The tree is built from ``BUFx12f``, ``BUFx8`` and ``BUFx4`` SLVT buffers and routed on M4 to M7.
@@ -47,24 +47,24 @@ balance the neighbours' clocks to the arrival in the table at each corner.
      - TT
      - FF
    * - Mean ``core_clk`` arrival at the 267 port registers (ps)
-     - 292.4
-     - 228.6
-     - 195.0
+     - 298.4
+     - 233.0
+     - 198.7
    * - Largest distance from that mean (ps), at most 44.4
+     - 34.0
+     - 28.2
      - 25.9
-     - 23.4
-     - 23.2
-   * - Mean ``apb_clk`` arrival at the 69 port registers (ps)
-     - 76.4
-     - 58.3
-     - 48.7
+   * - Mean ``apb_clk`` arrival at the 68 port registers (ps)
+     - 77.4
+     - 59.2
+     - 49.5
    * - Largest distance from that mean (ps), at most 200
-     - 1.8
-     - 1.9
-     - 2.0
+     - 1.2
+     - 1.3
+     - 1.5
 
 The limit on the distance from the mean is the sign-off's, 5 % of each clock's period. The worst
-clock-pin slew at TT is 41.8 ps against 60 ps, over 10,653 clock pins.
+clock-pin slew at TT is 56.8 ps against 60 ps, over 10,655 clock pins.
 
 SRAM clock advance
 ------------------
@@ -79,12 +79,12 @@ covers much of its 50 ps input hold at FF, and the read paths gain the same time
 paths lose.
 
 The arrangement follows the design review (DV-1). The clock tree stage's own report, with estimated
-wires, gives 136 ps for the earliest SRAM clock pin and 374 ps for the latest register, on the rising
+wires, gives 146 ps for the earliest SRAM clock pin and 386 ps for the latest register, on the rising
 edge. The write-enable, address and data registers of a wrapper sit behind its input clock gate on a
 branch of their own, so the advance over them can be much smaller. At FF the data register of
-``u_est_mem1`` is clocked only 8.3 ps after its SRAM, on the path with the worst SRAM input hold, and
-hold buffers cover the rest of the input hold. The final netlist holds 2,883 hold buffers, of which
-140 drive SRAM inputs.
+``u_est_mem1`` is clocked 3.5 ps before its SRAM, on the path with the worst SRAM input hold, so
+hold buffers cover all of the input hold there. The final netlist holds 3,459 hold buffers, of which
+216 drive SRAM inputs.
 
 Nothing of this reaches the ports, since every SRAM path starts and ends inside the block. A chip that
 replaces the kit's SRAM models with its own must check the SRAM input hold again, because the advance
@@ -153,32 +153,32 @@ to their first register and outputs from their last.
      - Input hold at FF (ps)
      - Output hold at FF (ps)
    * - Descriptor
-     - 98.5
-     - 186.2
-     - 14.4
-     - 76.5
+     - 122.9
+     - 191.3
+     - 5.8
+     - 71.5
    * - REs
-     - 191.4
-     - 184.8
-     - 15.5
-     - 81.2
+     - 225.8
+     - 192.9
+     - 5.3
+     - 76.1
    * - Symbols
-     - 32.5
-     - 80.9
-     - 13.3
-     - 56.9
+     - 49.8
+     - 98.1
+     - 14.0
+     - 58.5
    * - APB
-     - 2,250.4
-     - 2,133.0
-     - 13.4
-     - 42.5
+     - 2,250.9
+     - 2,164.5
+     - 12.1
+     - 42.0
    * - Scan, functional mode
-     - 306.0
-     - 298.6
-     - 2.8
-     - 39.8
+     - 313.0
+     - 307.3
+     - 7.8
+     - 20.5
 
-The symbol input is ``sym_tready``, whose 32.5 ps at SS is the tightest setup at a port.
+The symbol input is ``sym_tready``, whose 49.8 ps at SS is the tightest setup at a port.
 The worst output setup of the streams is on the handshake outputs (``desc_tready``, ``re_tready``,
 ``sym_tvalid``), whose registered value is gated by the port reset synchronizer's output.
 
@@ -187,17 +187,41 @@ Hold margin
 
 An input hold slack is the time by which the chip may deliver an input earlier than the mean clock
 arrival, and an output hold slack the time that an output stays unchanged after it. The chip's own
-clock skew between a neighbour and this block must fit inside them. Inside the block the worst hold at
-FF is 2.9 ps on an SRAM input (``u_est_mem1.u_macro/wd_in[60]``) and 3.7 ps between registers (from
-``u_xform.g_lane[0].u_rot.out_data[11]`` to ``u_xform.u_rf.entry[338]``). At the ports the worst hold
-at FF is 2.8 ps on an input (from ``scan_in[1]`` to ``u_re_in.dmrs_beat[71]``) and 39.8 ps on an
-output (from ``u_est_mem0.rd_out[6]`` to ``scan_out[7]``).
+clock skew between a neighbour and this block must fit inside them. The worst hold slacks of run 014
+in the functional mode are given below.
 
-Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps worse
-than the same block timed alone (sign-off command help, Closing). The block should therefore leave at
-least 6 ps of hold at FF inside and at its ports. Run 012 leaves 2.8 ps at the ports and 2.9 ps
-inside, both short of that. Until a run leaves that margin, the chip must time hold flat through the
-block's netlist and SPEF and not from its Liberty models alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst hold
+     - SS (ps)
+     - FF (ps)
+   * - Between registers
+     - 9.6
+     - 5.6
+   * - On an SRAM input
+     - 59.5
+     - 5.3
+   * - From an input port
+     - 11.1
+     - 5.3
+   * - To an output port
+     - 62.9
+     - 20.5
+
+At FF the worst paths are on an SRAM input (from ``u_est_mem1.wd_q[17]`` to
+``u_est_mem1.u_macro/wd_in[17]``), between registers (from ``u_xform.u_rf.entry[711]`` to
+``u_xform.u_rf.entry[473]``), from an input (from ``re_tvalid`` to ``u_alloc_ctrl.beat_taken``) and
+to an output (from ``u_combiner.part_lo[0][9]`` to ``scan_out[5]``).
+
+Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps
+worse than the same block timed alone (sign-off command help, Closing). The block should therefore
+leave at least 6 ps of hold at SS and FF inside and at its ports, which the ECO stages aim for. Run
+014 leaves 5.3 ps inside the block and 5.3 ps at its ports at FF, so the 6 ps margin is not met at
+FF. At SS it leaves 9.6 ps inside the block and 11.1 ps at its ports, so the margin is met there.
+Until a run leaves that margin at FF, the chip must time hold flat through the block's netlist and
+SPEF and not from its Liberty models alone.
 
 Resets
 ======
@@ -269,9 +293,9 @@ domain, and none ends on a synchronizer's first stage. In functional mode ``scan
    * - 1 to 7
      - ``scan_in[i]``, ``scan_out[i]``
      - ``core_clk``
-     - 1,478 each, 1,479 on chain 4
+     - 1,478 each, 1,479 on chains 4, 5 and 6
 
-The lengths are those of the chain check on the stitched database, 10,641 flops in all. The scan shift
+The lengths are those of the chain check on the stitched database, 10,643 flops in all. The scan shift
 simulation of the routed netlist shifts through all eight chains.
 
 .. list-table::
@@ -295,9 +319,10 @@ In shift both clocks run at 10 ns and come from separate tester channels, so the
 one-period bound. The shift SDC budgets 40 % of the period (4 ns) outside on every port, holds
 ``scan_en``, ``scan_mode`` and both port resets by case analysis, and is otherwise arranged like the
 functional one. In functional mode the scan ports keep a budget of 40 % of their own clock's period,
-while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 571.3 ps of setup at SS. Its worst
-hold is 2.8 ps at FF, from ``scan_in[1]`` to ``u_re_in.dmrs_beat[71]``, so the chip's scan routing
-must not bring ``scan_in`` earlier than the block's mean clock arrival.
+while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 570.2 ps of setup at SS. Its worst
+hold is 5.3 ps at FF, on the same SRAM input as in the functional mode (see Hold margin). The worst
+hold from a scan input is 7.8 ps at FF, from ``scan_in[5]`` to ``u_combiner.part_lo[0][6]``, so the
+chip's scan routing must not bring ``scan_in`` earlier than the block's mean clock arrival.
 
 Abstract
 ========
@@ -321,16 +346,16 @@ these obstructions or waive the overlap (see Notch).
      - ``sym_*`` (37) at y 101.95 to 105.43
      - M4
    * - South
-     - ``scan_*`` (18) at x 56.54 to 112.63, ``core_clk`` at x 56.46, ``core_rst_n`` at x 111.66,
-       ``apb_*`` (81) at x 178.37 to 186.36, ``apb_clk`` at x 185.58, ``apb_rst_n`` at x 185.49,
-       ``irq`` at x 181.93
+     - ``scan_*`` (18) at x 56.45 to 112.54, ``core_clk`` at x 56.36, ``core_rst_n`` at x 111.56,
+       ``apb_*`` (81) at x 178.18 to 186.17, ``apb_clk`` at x 185.39, ``apb_rst_n`` at x 185.29,
+       ``irq`` at x 181.74
      - M5
    * - North and notch edges
      - None
      -
 
 Coordinates are in um from the south-west corner of the block. A span runs from the outer edge of its
-first pin to that of its last, as the placer put them in the abstract of run 012, and a single pin is
+first pin to that of its last, as the placer put them in the abstract of run 014, and a single pin is
 given by its centre. The nearest pin lies 2.28 um from a corner. The exact positions are in the LEF.
 
 Power
@@ -348,17 +373,16 @@ them. Signals inside the block use M1 to M7, so no layer is left free for chip s
      - Width and pitch
      - Extent
    * - M9, vertical
-     - 10 VDD, 11 VSS
+     - 10 VDD, 10 VSS
      - 1.6 um at 21.6 um
-     - y 1.07 to 206.29, or to 123.20 for the straps below the notch (three VDD, four VSS)
+     - y 1.07 to 206.29, or to 123.20 for the straps below the notch (three VDD, three VSS)
    * - M8, horizontal
      - 10
      - 1.6 um at 21.6 um
-     - x 1.08 to 223.29, or to 144.85 for the four straps a rail beside the notch
+     - x 1.08 to 223.02, or to 144.69 for the four straps a rail beside the notch
 
 VDD straps start at x 8.88 on M9 and y 6.88 on M8, and each VSS strap lies 2.6 um below or to the left
-of a VDD strap. The last VSS strap on M9, at x 222.28, has no VDD strap beside it, because one 2.6 um
-further would lie outside the die. Every strap is a pin of the abstract.
+of a VDD strap. Every strap is a pin of the abstract.
 
 The block's static IR drop of at most 3 % per rail is counted from its M8 and M9 pins. The drop of the
 chip grid down to those pins adds to it, so the chip's own budget for each rail must leave the block
@@ -372,15 +396,15 @@ its share.
      - Value
      - Basis
    * - Power on the workload
-     - 69.9 mW, of which 15.9 mW in the clock network and 1.1 mW leakage
+     - 69.3 mW, of which 15.4 mW in the clock network and 1.1 mW leakage
      - Bench run ``test=workload`` (16 PRBs, 14 symbols, hopping) at 888 ps and 4 ns, at TT, on the
        final netlist with its parasitics, over 104.2 us of simulated time
    * - Static IR drop, VDD
-     - 1.05 %, 7.3 mV
+     - 1.05 %, 7.4 mV
      - The same power, with ideal supplies at the M9 pins. The worst point is on the SRAM of
        ``u_pass_mem1``.
    * - Static IR drop, VSS
-     - 1.07 %, 7.5 mV
+     - 1.06 %, 7.4 mV
      - As for VDD
 
 Both figures are estimates. The SRAMs have a typical view only, and their power is taken as stated,
@@ -390,7 +414,7 @@ without cell delays, which leaves out glitch power.
 Notch
 =====
 
-The notch is x 145.854 to 224.370 and y 124.200 to 207.360 (78.516 x 83.160 um), at the north-east
+The notch is x 145.692 to 224.100 and y 124.200 to 207.360 (78.408 x 83.160 um), at the north-east
 corner. It belongs to the neighbouring PRACH detector's SRAMs. The block places no cell, wire, strap
 or pin in it and carries routing blockages on M1 to M9 there. The kit's technology LEF defines no
 overlap layer, so the abstract cannot describe the L to a placer. The chip floorplan must accept the
@@ -408,7 +432,7 @@ the trivial output 0 of each group, which bypasses the rotator.
 The specification asks for the worst slack of every read, write and bypass path at both corners on
 the routed design. ``make rf-paths`` times them with OpenSTA on the final netlist and its SPEF, under
 the functional SDC, and writes build/flow/checks/rf_paths.csv. The figures below are taken from the
-table that run 012 wrote.
+table that run 014 wrote.
 
 A read port's figure is the worse of its two paths, from the entries and from its read address. A
 write port's is the worse of its paths into the entries and into the entries' clock-gate enables. The
@@ -424,48 +448,48 @@ address and enable to the read data.
      - Hold at FF (ps)
      - Setup limited by
    * - Read port 0
-     - 22.7
-     - 94.0
+     - 10.5
+     - 80.3
      - Address
    * - Read port 1
-     - 10.0
-     - 97.0
+     - 14.2
+     - 80.0
      - Address
    * - Read port 2
-     - 22.8
-     - 92.3
+     - 53.1
+     - 70.8
      - Address
    * - Read port 3
-     - 3.6
-     - 97.2
+     - 11.5
+     - 80.3
      - Address
    * - Read port 4
-     - 6.2
-     - 92.3
+     - 9.9
+     - 77.3
      - Address
    * - Read port 5
-     - 55.5
-     - 69.1
+     - 23.1
+     - 77.3
      - Address
    * - Write port 0
-     - 81.9
-     - 57.0
+     - 94.5
+     - 45.2
      - Gate enable
    * - Write port 1
-     - 16.1
-     - 53.4
+     - 20.1
+     - 46.3
      - Gate enable
    * - Write port 2
-     - 17.6
-     - 36.1
+     - 18.1
+     - 33.8
      - Gate enable
    * - Write-to-read bypass
-     - 83.5
-     - 81.3
-     - Write port 0 to read port 3
+     - 38.7
+     - 80.1
+     - Write port 2 to read port 0
 
-Every path meets setup at SS and hold at FF. The worst setup is read port 3 at 3.6 ps and the worst
-hold write port 2 at 36.1 ps. The bypass's worst hold is from write port 2 to read port 5. The table
+Every path meets setup at SS and hold at FF. The worst setup is read port 4 at 9.9 ps and the worst
+hold write port 2 at 33.8 ps. The bypass's worst hold is from write port 2 to read port 5. The table
 in build/flow/checks also gives hold at SS and setup at FF for each path part. No SRAM lies on these
 paths.
 
