@@ -45,6 +45,8 @@ insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_mo
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+source flow/spares.tcl
+
 # GLOBAL PLACEMENT
 # Timing-driven placement is off by default. At 110,000 to 130,000 cells its first timing pass
 # had not left the resizer's rebuffering after 30 minutes, even with the large nets buffered

@@ -9,7 +9,7 @@ proc recover_slvt {threshold_ps} {
   set unread 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
+    if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
     if {![regsub {_ASAP7_75t_SL$} [$master getName] {_ASAP7_75t_L} twin]} continue
     set worst 1e30
     foreach iterm [$inst getITerms] {

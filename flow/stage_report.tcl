@@ -6,6 +6,8 @@ proc stage_report {stage} {
   set area 0.0
   set buffers 0
   set hold_buffers 0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -17,8 +19,13 @@ proc stage_report {stage} {
     if {[string match hold* [$inst getName]]} {
       incr hold_buffers
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
   }
-  set lines [list "stage $stage" "cells $cells" "buffers $buffers" "hold_buffers $hold_buffers" [format "cell_area_um2 %.1f" $area]]
+  set lines [list "stage $stage" "cells $cells" "buffers $buffers" "hold_buffers $hold_buffers" [format "cell_area_um2 %.1f" $area] \
+    "spare_cells $spares" [format "spare_area_um2 %.1f" $spare_area]]
   foreach scene {slow fast} {
     foreach {check side} {setup max hold min} {
       set wns [sta::worst_slack_scene [sta::find_scene $scene] $side]

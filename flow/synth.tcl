@@ -15,7 +15,12 @@ hierarchy -check -top $design
 # The stock full-adder map is left out and ABC maps the adders itself, which was faster on
 # ASAP7 at this size. Carry chains use the Kogge-Stone prefix for the same reason.
 set prefix_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -noabc -booth -extra-map $prefix_map -run :check
+# The phasor and sequence tables become ROMs, and by default Yosys merges the register ahead of a
+# ROM into its read port and moves it behind the table. In seq_gen that put the octant fold of
+# p3_index and the 1024-entry select of OCT_COS and OCT_SIN into one cycle, through nets of 73 and
+# 100 loads (run 014: -47.4 ps after extraction). With -nordff every register stays where the RTL
+# has it.
+synth -top $design -noabc -booth -nordff -extra-map $prefix_map -run :check
 # Each module is mapped on its own below, so a constant that reaches a module through a port would
 # stay as buffers, inverters and gates whose inputs are all tied (run 012: 78 such cells, one
 # inverter of a tie driving 25 loads that no repair sees, since timing treats the net as a

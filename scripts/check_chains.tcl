@@ -101,8 +101,15 @@ proc is_scan_flop {inst} {
 # FLOPS AND THEIR CLOCKS
 set scan_flops {}
 set other_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} continue
+
+  # Spare flops have their clock tied and stay off the chains until an ECO uses them.
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clock($inst) [clock_port [[$inst findITerm CLK] getNet]]
   if {[is_scan_flop $inst]} {
     lappend scan_flops $inst
@@ -126,7 +133,7 @@ foreach inst [concat $scan_flops $other_flops] {
 }
 set unswapped [lmap inst $other_flops {expr {$inst in $reset_stages ? [continue] : [$inst getName]}}]
 verdict scan_replacement [expr {[llength $scan_flops] > 0 && ![llength $unswapped]}] \
-  "[llength $scan_flops] SDFH scan flops; [llength $unswapped] other flops besides [llength $reset_stages] reset synchronizer stages [join [lrange $unswapped 0 4] {, }]"
+  "[llength $scan_flops] SDFH scan flops; [llength $unswapped] other flops besides [llength $reset_stages] reset synchronizer stages and $spare_flops spare flops [join [lrange $unswapped 0 4] {, }]"
 
 # SCAN ENABLE
 set wrong_enable {}

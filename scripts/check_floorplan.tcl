@@ -207,17 +207,22 @@ foreach inst $srams {
 }
 set l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($width - $notch_x) * ($height - $notch_y)}]
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $l_area}]
 verdict utilization_setting [expr {abs($::env(UTILIZATION) - $target_utilization) < 0.001}] \
   "flow setting $::env(UTILIZATION), specification $target_utilization"
 verdict utilization [expr {abs($utilization - $target_utilization) < 0.01}] \
-  "synthesized cells [format %.0f $cell_area] um2 and SRAMs [format %.0f $macro_area] um2 over the core L of [format %.0f $l_area] um2: [format %.1f [expr {100 * $utilization}]] %; placed with taps, scan and buffers: [format %.1f [expr {100 * ($placed_area + $macro_area) / $l_area}]] %"
+  "synthesized cells [format %.0f $cell_area] um2 and SRAMs [format %.0f $macro_area] um2 over the core L of [format %.0f $l_area] um2: [format %.1f [expr {100 * $utilization}]] %; placed with taps, scan, buffers and spares: [format %.1f [expr {100 * ($placed_area + $macro_area) / $l_area}]] %, without the [format %.0f $spare_area] um2 of spares: [format %.1f [expr {100 * ($placed_area - $spare_area + $macro_area) / $l_area}]] %"
 
 # ROUTING LAYERS
 set tech [ord::get_db_tech]
