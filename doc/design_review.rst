@@ -88,7 +88,7 @@ added DR-13 onward.
        bits survive and the first job writes a stray point.
      - Medium
      - Clock gates are held open while their domain's synchronized reset is asserted.
-     - Four-state reset simulation (a later milestone) and bench run ``test=core_reset_random``, reset
+     - Four-state reset simulation of the routed netlist and bench run ``test=core_reset_random``, reset
        after random register contents
      - Passes. The bench run passes, and the four-state reset simulation of the routed netlist of
        run 007 finds no control output and none of the 33 clock gates unknown after reset.

@@ -13,7 +13,7 @@ scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_layout.png
+finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_layout.png $(FLOW_BUILD)/6_final_spares.png
 eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
@@ -50,6 +50,8 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.gds
 # The picture of the routed block needs the GUI, which renders off screen here.
 $(FLOW_BUILD)/6_final_layout.png: $(FLOW_BUILD)/6_final.gds flow/images_route.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(FLOW_BUILD)/6_images.log flow/images_route.tcl
+
+$(FLOW_BUILD)/6_final_spares.png: $(FLOW_BUILD)/6_final_layout.png
 
 # HAND-OFF VIEWS
 # One session for the abstract, netlist and SPEF, one for each corner's timing model and one for

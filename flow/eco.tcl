@@ -25,13 +25,15 @@ stage_report 5_eco_before
 # The three flavours of a cell share its layout but for the implant, so a swap needs no new
 # placement or routing. Setup misses at SS take a faster flavour on every cell of the failing
 # path, and hold misses at FF or SS a slower one on cells with setup slack to spare. SLVT stays
-# below 24 % of the cells, a point under the specification's limit. Hold is repaired to 6 ps,
-# since a top reads hold inside a block 4 to 6 ps worse than the block alone.
+# below 24 % of the cells, a point under the specification's limit. Sign-off must read 6 ps of
+# hold, since a top reads hold inside a block 4 to 6 ps worse than the block alone. The detailed
+# route does not repeat exactly between rebuilds (a rebuild of run 014's commit read 1.2 ps less
+# setup and 0.7 ps less FF hold after these swaps), so both margins carry 2 to 3 ps more.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set slvt_limit 0.24
-set setup_margin 2.0
-set hold_margin 6.0
+set setup_margin 5.0
+set hold_margin 8.0
 set hold_guard 5.0
 set setup_guard 15.0
 

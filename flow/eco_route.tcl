@@ -25,7 +25,10 @@ set block [ord::get_db_block]
 stage_report 5_eco_route_before
 
 # WHAT THE VT SWAPS LEFT
-set hold_margin 6.0
+# Sign-off must read 6 ps of hold at every corner. In run 014 this repair's estimate read +6.1 ps
+# at FF and the extraction after the reroute +5.3 ps, and a rebuild of the same commit read FF hold
+# 0.7 ps lower before the ECO, so the repair aims 2 ps above the target.
+set hold_margin 8.0
 set slew_count [sta::max_slew_violation_count]
 set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],

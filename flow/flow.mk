@@ -13,7 +13,8 @@ export RTL_FILES RTL_INCLUDES
 OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_TCL = flow/kit.tcl
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan check-floorplan-fault check-chains check-chains-fault clean-flow
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan check-floorplan-fault check-chains check-chains-fault \
+  check-spares check-spares-fault clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -71,12 +72,28 @@ check-chains-fault:
 	! FLOW_BUILD=$(FLOW_BUILD)/chain_fault $(OPENROAD) scripts/check_chains.tcl > $(FLOW_BUILD)/chain_fault/check.log
 	grep "FAIL chain_ends: .*on u_cfg_cdc.u_sync.meta" $(FLOW_BUILD)/chain_fault/check.log
 
+# check-spares holds a database (the final one unless SPARE_DB says otherwise) to the spare cells
+# that placement listed, and check-spares-fault shows that it refuses a quarter without them.
+SPARE_DB ?= $(FLOW_BUILD)/6_final.odb
+check-spares:
+	SPARE_DB=$(SPARE_DB) SPARE_LIST=$(FLOW_BUILD)/3_spares.rpt $(OPENROAD) -log $(FLOW_BUILD)/spare_check.log scripts/check_spares.tcl
+
+check-spares-fault:
+	rm -rf $(FLOW_BUILD)/spare_fault
+	mkdir -p $(FLOW_BUILD)/spare_fault
+	SPARE_DB=$(SPARE_DB) SPARE_FAULT_DB=$(FLOW_BUILD)/spare_fault/spares_lost.odb $(OPENROAD) tests/faults/spares_lost.tcl \
+	  > $(FLOW_BUILD)/spare_fault/plant.log
+	! SPARE_DB=$(FLOW_BUILD)/spare_fault/spares_lost.odb SPARE_LIST=$(FLOW_BUILD)/3_spares.rpt $(OPENROAD) scripts/check_spares.tcl \
+	  > $(FLOW_BUILD)/spare_fault/check.log
+	grep "FAIL quarters: .*south-west 0" $(FLOW_BUILD)/spare_fault/check.log
+
 # The flow through placement and scan stitching, its checks and the early sign-off run, as CI runs them
 ci-flow: place scan
 	$(MAKE) check-flow
 	signoff run signoff/pucch_rx.toml --early $(FLOW_BUILD)/3_place.odb
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) check-chains check-chains-fault
+	$(MAKE) check-spares check-spares-fault SPARE_DB=$(FLOW_BUILD)/3_scan.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -9,3 +9,9 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width 600 $out/6_final_layout.png
+
+# SPARE CELLS
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+select -type Inst -name spare_* -highlight 0
+save_image -area $area -width 900 $out/6_final_spares.png

@@ -160,6 +160,15 @@ for {set line 0} {$line < $lines} {incr line} {
     incr clusters
   }
 }
+# The list that the spare check holds every later stage to
+set file [open $::env(FLOW_BUILD)/3_spares.rpt w]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    puts $file "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+}
+close $file
+
 # Supplies first, since global_connect skips dont_touch cells
 global_connect
 foreach object $untouchable {

@@ -6,6 +6,14 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# ECO STAGES
+# The routed and extracted database before the Vt swaps and the routed ECO, which may only resize,
+# swap flavours and add buffers.
+[frozen]
+start = "build/flow/5_route.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "the ECO stages after routing change sizes, flavours and buffers only, and leave the pins, the outline and the clock tree as routed"
+
 # MODES
 [[mode]]
 name = "func"
