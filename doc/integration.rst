@@ -327,10 +327,15 @@ chip's scan routing must not bring ``scan_in`` earlier than the block's mean clo
 Abstract
 ========
 
-The abstract's size is the bounding box. Its obstructions cover the whole bounding box on M1 to M9,
-the notch included, because the abstract is written with every occupied layer bloated to the
-outline. A chip that places the neighbour's macros in the notch must therefore take the notch out of
-these obstructions or waive the overlap (see Notch).
+The abstract's size is the bounding box, and its obstructions describe the L. Each occupied layer
+(M1 to M9 and the kit's threshold-voltage layers) carries two obstruction rectangles, one for the
+die below the notch and one for the part of the die west of it, so the notch is free on every layer. The
+views stage writes the abstract with every occupied layer bloated to the bounding box and then cuts
+each layer's obstruction to the L, with the notch taken from the final database's placement
+blockage. The pins, and the VDD and VSS straps, are left as the tool writes them, and none of their
+shapes lies in the notch (see Notch for what this leaves to the chip). Run 014's abstract was
+written with the bloated obstructions and covers the notch, so it must be written again with
+``make views`` from that run's final database before it is handed off.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +421,23 @@ Notch
 
 The notch is x 145.692 to 224.100 and y 124.200 to 207.360 (78.408 x 83.160 um), at the north-east
 corner. It belongs to the neighbouring PRACH detector's SRAMs. The block places no cell, wire, strap
-or pin in it and carries routing blockages on M1 to M9 there. The kit's technology LEF defines no
-overlap layer, so the abstract cannot describe the L to a placer. The chip floorplan must accept the
-neighbour's macros inside this block's bounding box in the notch.
+or pin in it and carries routing blockages on M1 to M9 there. The abstract has no obstruction and no
+pin shape in the notch on any layer, so the chip's router and any check that reads the obstructions
+see the notch as free.
+
+The kit's technology LEF defines no overlap layer, so the L is given only by the obstructions and the
+macro's SIZE stays the bounding box. A placer that keeps the bounding boxes of macros apart will
+report the neighbour's SRAMs as overlapping this block. At the top:
+
+* The neighbour's SRAMs in the notch are placed by hand and fixed, or the placer is allowed to
+  overlap this block's bounding box with them.
+* A placement halo around this block grows its bounding box and would cover the notch. The chip
+  gives the block no halo on its north and east edges, or exempts the neighbour's SRAMs from it. The
+  block keeps its own cells 1.08 um (the core margin) inside the notch edges.
+* No pin lies on the north or notch edges (see Abstract), so the neighbour's SRAMs may abut the
+  notch edges without blocking pin access. The symbols leave on the east edge below the notch.
+* The block's M8 and M9 straps stop short of the notch (see Power). The chip's grid over the notch
+  serves the neighbour's SRAMs and connects to this block only through its pins over the L.
 
 Register-file paths
 ===================
@@ -551,8 +570,8 @@ describe the same netlist.
    * - ``pucch_rx.lef``
      - None
      - The final database
-     - The kit's technology LEF. Pins on the bounding box, and obstructions over the whole bounding
-       box, the notch included (see Abstract).
+     - The kit's technology LEF. Pins on the bounding box, and obstructions over the L on every
+       occupied layer, with the notch free (see Abstract).
    * - ``pucch_rx.v``
      - None
      - The final database, without tap and filler cells
@@ -584,7 +603,10 @@ port budget. The written SDCs hold the result as plain commands and name no file
 reads the technology, cell and SRAM LEFs and then the abstract, each corner's model, and the
 netlist linked against the kit's cells and the SRAM views, with its SPEF. It reads each SDC onto
 the netlist and fails on any warning, which includes every name that matches nothing. It also fails
-on any line of an SDC that is not a constraint or that names a file. KLayout then reads the GDS and
-checks its top cell against the abstract's outline. ``make test-check-views`` shows the check failing
-on a missing SDC and on a truncated Liberty, abstract, SPEF and GDS. It also fails on a netlist cell
-that the kit lacks, a port name that matches nothing and an SDC that sources a file.
+on any line of an SDC that is not a constraint or that names a file. It fails when an obstruction or
+pin shape of the abstract overlaps the notch on any layer. The notch for this comparison is read from
+the floorplan report (build/flow/2_floorplan.rpt), not from the abstract. KLayout then reads the GDS
+and checks its top cell against the abstract's outline. ``make test-check-views`` shows the check
+failing on a missing SDC and on a truncated Liberty, abstract, SPEF and GDS. It also fails on a
+netlist cell that the kit lacks, a port name that matches nothing, an SDC that sources a file and an
+abstract whose M9 obstruction is widened over the notch.

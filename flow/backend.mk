@@ -122,12 +122,13 @@ check-views:
 
 # The read-back must fail on every view that is missing, truncated or inconsistent: a missing SDC,
 # a truncated Liberty, abstract and SPEF, a netlist with a cell that the kit does not have, a
-# constraint that matches nothing, an SDC that sources a file and a truncated GDS. Each bad folder
-# links the good views and replaces a few of them.
+# constraint that matches nothing, an SDC that sources a file, an abstract whose M9 obstruction is
+# widened over the notch and a truncated GDS. Each bad folder links the good views and replaces a
+# few of them.
 BAD_VIEWS = $(CHECKS)/bad_views
 test-check-views:
 	rm -rf $(BAD_VIEWS)
-	for folder in missing netlist constraints gds; do \
+	for folder in missing netlist constraints notch gds; do \
 	  mkdir -p $(BAD_VIEWS)/$$folder && ln -s $(abspath $(VIEWS))/* $(BAD_VIEWS)/$$folder/; \
 	done
 	cd $(BAD_VIEWS)/missing && rm $(DESIGN)_shift.sdc $(DESIGN)_FF.lib
@@ -149,6 +150,12 @@ test-check-views:
 	grep "FAIL sdc/func: .*STA-0366" $(BAD_VIEWS)/constraints.log
 	grep "FAIL sdc_text/shift: .*source" $(BAD_VIEWS)/constraints.log
 	grep "FAIL spef" $(BAD_VIEWS)/constraints.log
+	cd $(BAD_VIEWS)/notch && rm $(DESIGN).lef
+	width=$$(sed -n -E "s/^ *SIZE ([0-9.]+) BY .*/\1/p" $(VIEWS)/$(DESIGN).lef); \
+	sed -E "/^ *OBS/,/^ *END$$/{/LAYER M9 /,/^ *END$$/s/^( *RECT +[0-9.]+ +[0-9.]+ +)[0-9.]+/\1$$width/}" \
+	  $(VIEWS)/$(DESIGN).lef > $(BAD_VIEWS)/notch/$(DESIGN).lef
+	! CHECK_VIEWS=$(BAD_VIEWS)/notch $(OPENROAD) scripts/check_views.tcl > $(BAD_VIEWS)/notch.log
+	grep "FAIL abstract_notch: .*OBS M9" $(BAD_VIEWS)/notch.log
 	cd $(BAD_VIEWS)/gds && rm $(DESIGN).gds
 	head -c 1000000 $(VIEWS)/$(DESIGN).gds > $(BAD_VIEWS)/gds/$(DESIGN).gds
 	! klayout -b -r scripts/check_gds_view.py -rd gds=$(BAD_VIEWS)/gds/$(DESIGN).gds -rd lef=$(VIEWS)/$(DESIGN).lef \

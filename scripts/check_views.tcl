@@ -72,6 +72,52 @@ if {$present($design.lef)} {
   }
 }
 
+# NOTCH
+# The notch is taken from the floorplan's report, not from the abstract. No obstruction or pin
+# shape of the abstract may reach into it on any layer, because the neighbour's SRAMs sit there.
+set floorplan_report $::env(FLOW_BUILD)/2_floorplan.rpt
+set report ""
+if {[file readable $floorplan_report]} {
+  set source [open $floorplan_report]
+  set report [read $source]
+  close $source
+}
+if {![regexp -line {^outline_um (\S+) (\S+)$} $report -> die_width die_height] ||
+    ![regexp -line {^notch_um (\S+) (\S+)$} $report -> notch_x notch_y]} {
+  verdict abstract_notch 0 "no outline_um or notch_um in $floorplan_report"
+} elseif {!$present($design.lef) || $master eq "NULL"} {
+  verdict abstract_notch 0 "not checked, because the abstract was not read"
+} else {
+  lassign [lmap um [list $notch_x $notch_y $die_width $die_height] {ord::microns_to_dbu $um}] nx0 ny0 nx1 ny1
+  set shapes {}
+  foreach box [$master getObstructions] {
+    lappend shapes [list OBS $box]
+  }
+  foreach term [$master getMTerms] {
+    foreach mpin [$term getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list "PIN [$term getName]" $box]
+      }
+    }
+  }
+  set layers {}
+  set counts {OBS 0 PIN 0}
+  set intruders {}
+  foreach shape $shapes {
+    lassign $shape owner box
+    set layer [expr {[$box getTechLayer] ne "NULL" ? [[$box getTechLayer] getName] : "via"}]
+    lappend layers $layer
+    dict incr counts [lindex $owner 0]
+    if {[$box xMax] > $nx0 && [$box yMax] > $ny0 && [$box xMin] < $nx1 && [$box yMin] < $ny1} {
+      set rect [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $dbu}]
+      lappend intruders "$owner $layer $rect"
+    }
+  }
+  verdict abstract_notch [expr {![llength $intruders]}] "[dict get $counts OBS] OBS and [dict get $counts PIN]\
+    pin rectangles on [llength [lsort -unique $layers]] layers against the notch x >= $notch_x, y >= $notch_y um\
+    of $floorplan_report, [llength $intruders] overlap it [lrange $intruders 0 4]"
+}
+
 # TIMING MODELS
 source $kit_dir/liberty_suppressions.tcl
 foreach corner $corners {
