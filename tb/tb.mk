@@ -50,3 +50,33 @@ bench: $(TB_BIN)
 bench-one: $(TB_BIN)
 	@test -n "$(TEST)" || { echo "usage: make bench-one TEST=name"; exit 1; }
 	$(call tb_run)
+
+# MUTANT REPLAY
+# The survivors of the sign-off mutants check run the whole bench on patched copies of the RTL, and
+# every output and SRAM request must match the unmutated design in every cycle. A caught mutant
+# serves as the control and must differ.
+REPLAY_BUILD := $(TB_BUILD)/mutant_replay
+REPLAY_BAD := $(TB_BUILD)/mutant_replay_bad
+
+.PHONY: mutant-replay mutant-patches test-mutant-replay
+
+mutant-replay:
+	python3 scripts/mutant_replay.py --work $(REPLAY_BUILD) --jobs 3
+
+mutant-patches:
+	python3 scripts/mutant_patches.py tests/mutants
+
+# The replay must fail when the control is a survivor, when a patch is missing or does not apply, and
+# when the runs leave no trace
+test-mutant-replay:
+	rm -rf $(REPLAY_BAD)
+	mkdir -p $(REPLAY_BAD)/patches
+	! python3 scripts/mutant_replay.py --work $(REPLAY_BAD)/survivor_control --survivors "" --control 3
+	cp tests/mutants/trace.sv $(REPLAY_BAD)/patches
+	! python3 scripts/mutant_replay.py --work $(REPLAY_BAD)/missing --patches $(REPLAY_BAD)/patches
+	sed 's/^-\(.*\)$$/-\1 broken/' tests/mutants/03.patch > $(REPLAY_BAD)/patches/03.patch
+	cp tests/mutants/00.patch $(REPLAY_BAD)/patches
+	! python3 scripts/mutant_replay.py --work $(REPLAY_BAD)/broken --patches $(REPLAY_BAD)/patches --survivors 3
+	: > $(REPLAY_BAD)/patches/trace.sv
+	! python3 scripts/mutant_replay.py --work $(REPLAY_BAD)/untraced --patches $(REPLAY_BAD)/patches --survivors ""
+	@echo "test-mutant-replay: the replay failed on every bad input"
