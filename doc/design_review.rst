@@ -139,8 +139,7 @@ added DR-13 onward.
      - Medium
      - 700 hold buffers in the size budget. The SRAM clock pins were to hang late on the register
        tree (see DV-1).
-     - Fast-corner hold in the routed sign-off run, with the hold-buffer count in runs/ (a later
-       milestone)
+     - Fast-corner hold in the routed sign-off run, with the hold-buffer count in runs/
      - Met in sign-off. Run 014 meets hold at FF (+5.3 ps in the sign-off run) with 3,459 hold
        buffers, of which 216 drive SRAM inputs, against the 700 budgeted. The others pad short
        flop-to-flop and scan paths. Against run 012's 2,883 (140 on SRAM inputs), the tree's repair

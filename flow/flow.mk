@@ -22,11 +22,16 @@ place: $(FLOW_BUILD)/3_place.odb
 
 # SYNTHESIS
 # Elaboration and generic synthesis, then ABC on every module in parallel, then the netlist.
-SYNTH_TCL = flow/synth.tcl flow/synth_map.tcl flow/synth_netlist.tcl flow/synth_kit.tcl
+# Generic synthesis runs twice, as it was and with every register kept ahead of the ROMs, and
+# seq_gen is taken from the second pass (synth_merge.py gives the reason).
+SYNTH_TCL = flow/synth.tcl flow/synth_merge.py flow/synth_map.tcl flow/synth_netlist.tcl flow/synth_kit.tcl
 $(FLOW_BUILD)/1_synth.v: $(RTL_FILES) $(SYNTH_TCL) $(FLOW_TCL) flow/config.mk
 	rm -rf $(FLOW_BUILD)/map
 	mkdir -p $(FLOW_BUILD)/map
-	TMPDIR=/tmp yosys -q -l $(FLOW_BUILD)/1_synth.log -c flow/synth.tcl
+	TMPDIR=/tmp SYNTH_NORDFF=0 yosys -q -l $(FLOW_BUILD)/1_synth.log -c flow/synth.tcl & \
+	TMPDIR=/tmp SYNTH_NORDFF=1 yosys -q -l $(FLOW_BUILD)/1_synth_nordff.log -c flow/synth.tcl; \
+	status=$$?; wait $$! || status=1; exit $$status
+	python3 flow/synth_merge.py $(FLOW_BUILD)/1_generic.il $(FLOW_BUILD)/1_generic_nordff.il 'seq_gen$$*'
 	TMPDIR=/tmp xargs -a $(FLOW_BUILD)/1_modules.txt -d '\n' -P $(FLOW_THREADS) -I {} \
 	  env MODULE={} yosys -q -c flow/synth_map.tcl
 	TMPDIR=/tmp yosys -q -l $(FLOW_BUILD)/1_netlist.log -c flow/synth_netlist.tcl

@@ -15,12 +15,13 @@ hierarchy -check -top $design
 # The stock full-adder map is left out and ABC maps the adders itself, which was faster on
 # ASAP7 at this size. Carry chains use the Kogge-Stone prefix for the same reason.
 set prefix_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-# The phasor and sequence tables become ROMs, and by default Yosys merges the register ahead of a
-# ROM into its read port and moves it behind the table. In seq_gen that put the octant fold of
-# p3_index and the 1024-entry select of OCT_COS and OCT_SIN into one cycle, through nets of 73 and
-# 100 loads (run 014: -47.4 ps after extraction). With -nordff every register stays where the RTL
-# has it.
-synth -top $design -noabc -booth -nordff -extra-map $prefix_map -run :check
+# The second pass (SYNTH_NORDFF=1) keeps every register where the RTL has it, instead of merging
+# the register ahead of a ROM into its read port. synth_merge.py takes seq_gen from that pass.
+set generic_options {}
+if {$::env(SYNTH_NORDFF)} {
+  set generic_options -nordff
+}
+synth -top $design -noabc -booth {*}$generic_options -extra-map $prefix_map -run :check
 # Each module is mapped on its own below, so a constant that reaches a module through a port would
 # stay as buffers, inverters and gates whose inputs are all tied (run 012: 78 such cells, one
 # inverter of a tie driving 25 loads that no repair sees, since timing treats the net as a
@@ -42,6 +43,10 @@ setundef -zero
 
 # CHECKPOINT
 # ABC maps each module in a process of its own (flow/synth_map.tcl), so the modules are listed.
+if {$::env(SYNTH_NORDFF)} {
+  write_rtlil $out/1_generic_nordff.il
+  exit
+}
 write_rtlil $out/1_generic.il
 tee -q -o $out/1_modules.txt select -list-mod A:blackbox %n
 set file [open $out/abc.constr w]
