@@ -439,6 +439,76 @@ report the neighbour's SRAMs as overlapping this block. At the top:
 * The block's M8 and M9 straps stop short of the notch (see Power). The chip's grid over the notch
   serves the neighbour's SRAMs and connects to this block only through its pins over the L.
 
+Spare cells
+===========
+
+The block carries spare gates and flops for metal-only ECOs after tape-out. They sit in 92 clusters
+on a grid of 18.00 x 17.28 um over the rows of the L, and none lies in the notch or within 3 um of an
+SRAM. Each cluster fills three abutting rows, about 3.8 um wide, and holds the same 20 cells in one
+threshold flavour. The flavour goes round R, L and SL from cluster to cluster, so every flavour that
+the flow uses is within two grid steps of any point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - INVx2, INVx4
+     - 2, 1
+     - inversion, small drive
+   * - BUFx2, BUFx4
+     - 1, 1
+     - delay or drive
+   * - NAND2x1, NAND2x2, NOR2x1
+     - 2, 1, 2
+     - two-input logic
+   * - NAND3x1, NOR3x1
+     - 1, 1
+     - three-input logic
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - complex gates
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - parity and compare
+   * - DFFHQNx1
+     - 2
+     - a register
+   * - TIELOx1
+     - 1
+     - holds every input of the cluster low
+
+That is 1,840 spare cells of 244.1 um2, SPARE_AREA_SHARE of the standard-cell area of the closing
+run (SPARE_RUN), and 92 tie cells. Every input is on the cluster's own tie net and every output is
+open. The cells are named ``spare_LL_CC_NN_cell`` after the grid line, the grid column and their
+place in the cluster (the tie is ``spare_LL_CC_tie``), so that a script finds the nearest cluster by
+name or by location. The picture below is from the closing run, with the spares highlighted.
+
+.. image:: ../runs/images/SPARE_IMAGE
+   :width: 600
+
+The spares are placed and fixed before global placement, so that the placer works around them. The
+gates, the ties and the tie nets are dont_touch, so no repair sizes, buffers or removes them. The
+flops are not, because a dont_touch flop stops the tree builder, and with their clock tied they have
+no timing path that a repair could reach. ``make check-spares`` holds the final database to the list
+that placement wrote: every spare in place with its master, tied and open, at least 1 % of the cell
+area, out of the notch and the halos, and clusters in every quarter of the die.
+
+A metal-only ECO on the final database reaches a spare as follows:
+
+* Pick the nearest cluster of the needed flavour, and clear dont_touch on the chosen cells and on
+  their tie net.
+* Disconnect the chosen inputs from the tie net and connect them, and the output, to the logic nets.
+  A spare flop takes its clock from the nearest leaf net of the tree, and its skew and hold must
+  then be timed.
+* Start an incremental global route, destroy the wires of every net whose pins changed, end the
+  incremental route and run the detailed route, as the routed ECO stage does (flow/eco_route.tcl).
+  Placement, taps and fill stay as they are, so only the metal and via layers change.
+* Compare the result with the tape-out database in sign-off's frozen check with ``base_layers``
+  kept, which passes only if no cell moved.
+
 Register-file paths
 ===================
 
