@@ -139,69 +139,18 @@ puts "eco_route: [dict size $moved] new or resized cells, [dict size $touched] n
   ($lost lost their wires in the repair, $destroyed destroyed here)"
 global_route -end_incremental -congestion_report_file $out/5_eco_route_congestion.rpt
 
-# GUIDE SCOPE
-# The global router leaves guides on every net, and the detailed router processes the guides of
-# every net it finds. Nets that kept their wires and lie more than three gcells from the rerouted
-# ones lose their guides, so the router works on the changed nets and their neighbours only. The
-# neighbours keep theirs because the router cannot rip up and reroute a net without guides. With
-# no guides on any unchanged net, a trial on a small block ended at 92 violations after 60
-# iterations.
-set xs [[$block getGCellGrid] getGridX]
-set margin [expr {3 * ([lindex $xs 1] - [lindex $xs 0])}]
-proc guide_box {net} {
-  set box {}
-  foreach guide [$net getGuides] {
-    set rect [$guide getBox]
-    set corners [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    if {$box eq {}} {
-      set box $corners
-    } else {
-      lassign $box x0 y0 x1 y1
-      lassign $corners u0 v0 u1 v1
-      set box [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
-    }
-  }
-  return $box
-}
-set regions {}
-foreach name [dict keys $touched] {
-  set box [guide_box [$block findNet $name]]
-  if {$box ne {}} {
-    lassign $box x0 y0 x1 y1
-    lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-  }
-}
-set neighbours 0
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-  set box [guide_box $net]
-  if {$box eq {}} continue
-  lassign $box x0 y0 x1 y1
-  set near 0
-  foreach region $regions {
-    lassign $region u0 v0 u1 v1
-    if {$x1 >= $u0 && $x0 <= $u1 && $y1 >= $v0 && $y0 <= $v1} {
-      set near 1
-      break
-    }
-  }
-  if {$near} {
-    incr neighbours
-  } else {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco_route: guides go to the router on [dict size $touched] rerouted and $neighbours neighbouring\
-  nets, $cleared nets keep their wires without guides"
-
 # DETAILED ROUTE
 # On a routed block the router can stop on a pin without an access point (DRT-1231) on a net that
 # the repair did not touch. That net loses its wires too, and the router runs again.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/5_eco_route_drc.rpt -verbose 1} message]} break
-  set pins [regexp -all -inline {[^\s()]+/[^\s()]+} $message]
+  set command [list detailed_route -output_drc $out/5_eco_route_drc.rpt -verbose 1]
+  if {![catch {tee -variable ::route_log $command} message]} break
+  set pins {}
+  foreach line [split $::route_log "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin [string map {\\ {}} $pin]
+    }
+  }
   set nets {}
   foreach pin $pins {
     set iterm [$block findITerm $pin]
@@ -213,9 +162,6 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco_route: detailed route failed: $message"
   }
   foreach net $nets {
-    if {[llength [$net getGuides]] == 0} {
-      error "eco_route: [$net getName] has no access and no guides, so it cannot be rerouted"
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
