@@ -22,10 +22,29 @@ foreach line [split $messages "\n"] {
     lappend problems "SDC: $line"
   }
 }
+# The spare flops have their clock pins tied low until an ECO uses them, so their pins are the only
+# unclocked ones that may be listed. A warning whose every pin is a spare's is dropped.
 tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+set warnings {}
 foreach line [split [string trim $messages] "\n"] {
-  lappend problems "check_setup: $line"
+  if {[regexp {^\s+(\S+)$} $line -> pin] && [llength $warnings]} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
+  } elseif {$line ne ""} {
+    lappend warnings [list $line {}]
+  }
 }
+set spare_pins 0
+foreach warning $warnings {
+  lassign $warning header pins
+  set others [lsearch -all -inline -not -glob $pins spare_*]
+  incr spare_pins [expr {[llength $pins] - [llength $others]}]
+  if {[llength $pins] && ![llength $others] && [string match "*unclocked register/latch pins*" $header]} continue
+  lappend problems "check_setup: $header"
+  foreach pin $others {
+    lappend problems "check_setup:   $pin"
+  }
+}
+puts "flow check: $spare_pins spare flop clock pins left unclocked on purpose"
 
 # SUPPLIES
 # The grid is checked for one piece and every cell for its supply nets. Sign-off's grid check
