@@ -10,14 +10,11 @@ its symbols east to the demapper past the notch, and takes APB, scan, clocks and
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
 and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-Figures measured on the layout are those of run 014, the closing run, which was made with
-``make signoff`` from an empty build folder (runs/014). The stages up to the detailed route ran at
-commit dc4ec79 and those from the ECO on at commit bb26814, and no stage before the ECO reads a file
-that differs between the two. The sign-off run read the open items of commit 2e64a54, which changes
-nothing else. A figure from any other run names that run. Run 014's sign-off run ended SIGNOFF OPEN
-(28 passed, open: ``mutants``), so the block is not signed off. ``mutants`` catches 23 of 30 mutants
-against the 85 % required. Setup and hold are met at every corner, no pin is over the slew limit,
-and the die area of 46,469 um2 meets the goal of at most 46,470 um2.
+The sections Abstract, Notch and Spare cells give the figures of run 016, the closing run of
+release 1.2, which was made with ``make signoff`` from an empty build folder at commit 47c5acc
+(runs/016), as far as that run had gone at this landing. The other sections give the figures of
+run 014 (runs/014), which had the same RTL, outline, pins and clock-tree settings, and they were not
+measured again on run 016.
 
 Clocks
 ======
@@ -223,6 +220,12 @@ FF. At SS it leaves 9.6 ps inside the block and 11.1 ps at its ports, so the mar
 Until a run leaves that margin at FF, the chip must time hold flat through the block's netlist and
 SPEF and not from its Liberty models alone.
 
+From run 016 on, both ECO stages aim at 8 ps of hold at SS and FF. In run 014 the routed ECO's own
+estimate read 6.1 ps at FF where the extraction after its reroute read 5.3 ps, and a rebuild of the
+same commit on another machine read FF hold 0.7 ps lower before the ECO, so 2 ps above the 6 ps
+margin covers both. Run 016 had not reached its sign-off run at this landing, so whether it meets
+the 6 ps margin is not known, and the table above is still run 014's.
+
 Resets
 ======
 
@@ -333,9 +336,9 @@ die below the notch and one for the part of the die west of it, so the notch is 
 views stage writes the abstract with every occupied layer bloated to the bounding box and then cuts
 each layer's obstruction to the L, with the notch taken from the final database's placement
 blockage. The pins, and the VDD and VSS straps, are left as the tool writes them, and none of their
-shapes lies in the notch (see Notch for what this leaves to the chip). Run 014's abstract was
-written with the bloated obstructions and covers the notch, so it must be written again with
-``make views`` from that run's final database before it is handed off.
+shapes lies in the notch (see Notch for what this leaves to the chip). Run 016's abstract is the
+first that is written so. Run 014's was written with the bloated obstructions and covers the
+notch.
 
 .. list-table::
    :header-rows: 1
@@ -480,13 +483,16 @@ the flow uses is within two grid steps of any point.
      - 1
      - holds every input of the cluster low
 
-That is 1,840 spare cells of 244.1 um2, SPARE_AREA_SHARE of the standard-cell area of the closing
-run (SPARE_RUN), and 92 tie cells. Every input is on the cluster's own tie net and every output is
+That is 1,840 spare cells of 244.1 um2, 1.6 % of the 15,374 um2 of standard cells of the closing
+run after its Vt swaps (runs/016), and 92 tie cells. Over the core L (39,022 um2) the placed cells
+and SRAMs fill 57.4 % with the spares and 56.8 % without them, and the synthesized cells and SRAMs
+51.9 %. Every input is on the cluster's own tie net and every output is
 open. The cells are named ``spare_LL_CC_NN_cell`` after the grid line, the grid column and their
 place in the cluster (the tie is ``spare_LL_CC_tie``), so that a script finds the nearest cluster by
-name or by location. The picture below is from the closing run, with the spares highlighted.
+name or by location. The picture below is the closing run's routed database after the Vt swaps,
+with the spares highlighted in green over the other cells.
 
-.. image:: ../runs/images/SPARE_IMAGE
+.. image:: ../runs/images/spare_cells.png
    :width: 600
 
 The spares are placed and fixed before global placement, so that the placer works around them. The

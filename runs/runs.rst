@@ -158,3 +158,23 @@ the macros.
      - 0 markers beyond stock rules on 97 windows
      - 13,315 (synthesis), 15,196 placed
      - 014-closing-signoff-run.rst
+   * - 015
+     - 9e957ce (rebuild of run 014), 5bb5166 and 267f4ab (trials)
+     - rebuild to the first detailed-route iteration, trials to placement and global route
+     - rebuild -1.6, trial 2 +3.2 at global route; trial 1 -83.2 after placement
+     - trial 2 0 at global route
+     - trial 2 -3.9 ps FF at global route
+     - 0
+     - not run
+     - 13,315 (rebuild), 13,247 (trial 2)
+     - 015-spares-and-synthesis-trials.rst
+   * - 016
+     - 47c5acc, 0cbf959 from the routed ECO on
+     - ``make signoff`` from an empty build folder; at landing in the routed ECO's second detailed route (DRT-1231 retry)
+     - -13.6 extracted before the ECO, +8.3 after the Vt swaps
+     - -59.9 before the ECO, 0 after the Vt swaps
+     - -2.8 ps FF after the Vt swaps
+     - 0
+     - 0 after the detailed route; sign-off not run
+     - 13,247 (synthesis), 15,374 placed after the Vt swaps
+     - 016-closing-signoff-run.rst

@@ -9,21 +9,22 @@ AXI4-Stream output. APB on its own clock holds the configuration, counters and i
 
 ![Routed layout](runs/images/route_layout.png)
 
-The design is **not signed off**: the mutants check is open. Run 014 rebuilt it with one
-`make signoff` from an empty build folder (3 hours 47 minutes on 8 threads, peak 40.5 GB):
-synthesis, the flow to a routed and filled database with both ECO stages, GDS and hand-off views,
-the project's own checks and the whole sign-off run in both modes at every corner. It started at
-commit dc4ec79, and the clone was brought to commit bb26814 (and 2e64a54 for the list of open items)
-before its ECO stages ran; those commits change only files that no earlier stage reads. The sign-off
-run ends `SIGNOFF OPEN`: 28 checks pass, and `mutants` (23 of 30 caught, 26 needed) is the one open
-item, with its reasons in `signoff/pending`. Setup, hold, slew, the die-area goal and the lock pass.
-Release 1.1 (tag v1.1, commit 2e64a54, the clone's state at the end of the run) is the database of
-run 014, and is not signed off.
+The design is **not signed off**. Run 016, the closing `make signoff` of release 1.2 from an empty
+build folder, started at commit 47c5acc and ran through synthesis, placement with the spare cells,
+the clock tree, routing and the Vt-swap ECO. Its routed ECO stopped on a router error (DRT-1231),
+was fixed in commit 0cbf959, which changes only that stage's script, and was restarted from that
+stage. At this landing the restarted stage had met the same DRT-1231 on the same pin in the router's
+third iteration, now with the guides on every net, and its retry was rerouting that net in a second
+detailed route. Fill, GDS, the hand-off views, the project's checks on the routed design and the
+sign-off run had not run. Release 1.2 is therefore not the closed release that was planned: the last
+complete sign-off run is still run 014's (`runs/signoff.csv`, release 1.1, SIGNOFF OPEN on the
+mutants only). The picture above is run 016's routed database after the Vt swaps.
 
 ## Targets and results
 
-Figures are those of run 014 (`runs/signoff.csv`, `runs/014-closing-signoff-run.rst`) unless a
-row names another run. Power, IR drop and every path through an SRAM rest on the SRAMs' typical
+Figures are those of run 014 (`runs/signoff.csv`, `runs/014-closing-signoff-run.rst`), the last
+complete sign-off run, unless a row names another run. Run 016's figures up to its Vt swaps are in
+`runs/016-closing-signoff-run.rst`. Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view and stated power, so they are estimates.
 
 | Target | Limit | Measured | Source |
@@ -59,28 +60,46 @@ and the combiner alone holds five, and the register file and the pass scheduler 
 well. The plan was therefore corrected to the measured count plus the hold buffers, about 111,600
 cells (plan, Size). The RTL of run 014 synthesizes to 110,659 cells.
 
-What is closed since run 012:
+What is new or closed since run 014:
 
-* Slew. The inverter of a tie cell that drove 25 loads came from a constant that reached a module
-  through a port, which per-module mapping could not fold. Synthesis now runs `opt_hier` first
-  (runs/013), and the routed ECO repairs slew to 5 % under the limits.
-* Die area. The floorplan takes the frozen outline instead of deriving it from the cell area.
-* Setup. The butterfly's radix-4 sums have their own copies of the sign register (dc4ec79), and the
-  Vt swaps close what extraction loses (runs/014).
-* Hold. Both ECO stages repair hold to 6 ps at SS and FF, and the routed ECO adds buffers where swaps
-  cannot. Sign-off reads +5.3 ps at FF.
-* The lock check passes (the clone lay inside the project's folder).
+* Spare cells. 92 clusters of 20 spare gates and flops (1,840 cells, 244.1 um2, 1.6 % of the
+  standard-cell area) sit on a grid over the L, with their inputs tied and outputs open, and
+  `make check-spares` holds the final database to them (integration notes, Spare cells).
+* Setup before the ECO. Yosys had moved seq_gen's table register behind the 1024-entry table, which
+  put the octant fold and the table select into one cycle. seq_gen is now synthesized with its
+  registers where the RTL has them, and every other module exactly as before (runs/015). Global
+  route went from -1.6 to +3.2 ps, and extracted setup before the ECO from -47.4 to -13.6 ps.
+* Hold. The ECO stages aim at 8 ps, from run 014's gap of 0.8 ps between the routed ECO's estimate
+  and the extraction and the spread between rebuilds. In run 016 the Vt swaps left +4.4 ps at SS and
+  -2.8 ps at FF, and the routed ECO added 6 hold buffers. That reroute had not ended at this
+  landing, so hold after the routed ECO is not measured.
+* The routed ECO's incremental route. The repair's own incremental global route destroys the wires
+  of the nets that it buffers, which is why run 014 found none to destroy. Handing the router the
+  guides of the changed nets and their neighbours only cut track assignment from 865,000 wires to
+  5,200, but the router's first three iterations still pass over the whole die (16 and 21 minutes
+  for the first two in run 016), and the third stopped on DRT-1231 at a pin that the ECO had not
+  touched. With the guides back on every net the same error came back on the same pin in the same
+  iteration, so the pruning did not cause it. The retry, which had never run because the error
+  holds only its code, now reads the pin from the router's log and reroutes that net, but each
+  retry is a whole new detailed route (runs/016). The whole-die passes and the error stay open.
+* ECO scope. `[frozen]` compares the final database with the routed one before the ECO stages,
+  keeping pins, pin order, outline, clock tree and logic. It has not run on run 016.
+* The abstract leaves the notch free on every layer, and `make check-views` fails on an abstract
+  whose obstructions or pins cover it.
+* The mutants row is a tool row: the check's proofs stop at fixed CPU limits that `patience` does not
+  raise. `make mutant-replay`, the own check that stands in, shows that none of the seven survivors
+  changes an output or an SRAM request in any cycle of the twelve bench runs.
 
 What is open:
 
-* Mutants: 23 of 30. None of the seven survivors changes a port in any cycle of the bench runs and
-  extra stall seeds, and the proof stops undecided at its CPU limit, which `patience` does not
-  raise. The reasons are in `signoff/pending`.
-* Hold at FF is 5.3 ps, 0.7 ps under the 6 ps that a top has read hold worse in flat timing
-  (integration notes, Hold margin).
-* Timing before the ECO: global route reached -1.6 ps (issue target +10 ps), and extracted setup
-  before the ECO was -47.4 ps on the sequence generator's table selects, which the Vt swaps closed.
-  The pre-ECO target of non-negative slack is not met.
+* Mutants: 23 of 30 caught, 26 needed (`signoff/pending`, a tool row).
+* Extracted setup before the ECO stages is -13.6 ps, on the first butterfly lane's inputs, whose read
+  address reaches about 200 loads through a chain of six buffers (runs/016). The Vt swaps close it.
+* The routed ECO's detailed route stops in its third iteration on DRT-1231 at a scan-enable pin that
+  the ECO did not touch (run 016, twice), and each retry is a whole new detailed route.
+* Release 1.2's own sign-off run (run 016) had not ended at this landing, so hold at 6 ps, the
+  `[frozen]` figures and the rest of its sign-off results are not measured on it.
+* The detailed route does not repeat between machines of the same kind (see Repeatability).
 * DRC covers the 97 windows that the tool drew, not the whole die.
 
 The `signoff` command is the sign-off, and only its SIGNOFF PASS counts.
@@ -120,19 +139,46 @@ reason:
 The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`,
 OpenROAD, Verilator 5, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Only `signoff` says SIGNOFF PASS, and only that counts as
-signed off.
+signed off. One item of it cannot serve this design: the mutant check's proofs stop at fixed
+CPU limits of 20 s and 46 s that `patience` does not raise, so seven survivors stay undecided. That
+row of `signoff/pending` starts with 'tool:', and the project's own `make mutant-replay` stands in
+for the proofs on those survivors, because it compares every output and every SRAM request of each
+against the unmutated design in every cycle of the bench.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, vectors equal to the generator's, sign-off's function checks on the RTL (lock, design, bench, coverage, mutants), then synthesis, floorplan, placement and scan stitching with the flow's checks, `signoff run --early`, the floorplan check and the chain check |
+| `make ci` | the test command: model checks, vectors equal to the generator's, sign-off's function checks on the RTL (lock, design, bench, coverage, mutants), then synthesis, floorplan, placement and scan stitching with the flow's checks, `signoff run --early`, the floorplan, chain and spare-cell checks |
 | `make bench` | all twelve bench runs under Verilator |
 | `make model-test`, `make budget`, `make cases` | model checks, cycle budget, bench vectors |
 | `make unit-front`, `make unit-back`, `make unit-xform`, `make unit-yosys` | unit benches, also on the RTL as Yosys reads it |
 | `make synth floorplan place` | the flow through placement, checkpoints in `build/flow/` |
 | `make grt`, `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree, global and detailed routing, the two ECO stages on the routed database (Vt swaps, then sizing and buffers with an incremental route for what the swaps leave), fill and GDS, the hand-off views in `build/flow/views/` (GDS, abstract, netlist, SPEF, Liberty at SS, TT and FF, and an SDC for each mode) |
-| `make check-views` | reads every hand-off view back in a fresh OpenROAD session, and the GDS in KLayout |
-| `make signoff` | every stage to GDS and the hand-off views, the project's own checks on the routed design (scan shift, four-state reset, SLVT share, register-file paths, hold-buffer count, view read-back), each first seen to fail on a bad input, then the whole sign-off run |
+| `make check-views` | reads every hand-off view back in a fresh OpenROAD session, and the GDS in KLayout, and fails if an obstruction or pin of the abstract covers the notch |
+| `make check-spares` | holds the final database (or `SPARE_DB`) to the spare cells that placement listed: in place, tied, open, at least 1 % of the cell area, out of the notch and halos, in every quarter |
+| `make mutant-replay` | the own check that stands in for the mutant proofs: each survivor patched into a copy of the RTL, the twelve bench runs compared with the unmutated design on every output and SRAM request in every cycle; `make test-mutant-replay` shows it failing on a caught mutant and on broken inputs |
+| `make signoff` | every stage to GDS and the hand-off views, the project's own checks on the routed design (spare cells, mutant replay, scan shift, four-state reset, SLVT share, register-file paths, hold-buffer count, view read-back), each first seen to fail on a bad input, then the whole sign-off run |
+
+## Repeatability
+
+Every stage runs at `FLOW_THREADS` (8 by default), and no script reads the clock, the host or the
+number of cores. The scan-shift check draws its bits from a fixed seed.
+
+On one machine the build repeats exactly at a fixed thread count. In run 015 a second detailed
+route of the same global-route database gave the same first iteration, 35,612 violations at the
+end and the same count at every 10 % step, and the closing run's synthesis, placement, spare list,
+scan chains, clock-tree and global-route reports were identical to those of trial 2, which ran the
+same scripts an hour earlier.
+
+Between machines of the same kind the detailed route does not repeat. Three builds of run 014's
+commit matched through global route (114,325 cells, setup -1.6 ps, hold +0.9 ps at FF), and the
+router's first iteration then left 35,751, 35,628 and 35,612 violations. One of them read extracted
+setup before the ECO of -41.8 ps against run 014's -47.4 ps, and after the Vt swaps 1.2 ps less
+setup and 0.7 ps less hold at FF. The flow gives the router the same inputs and thread count
+everywhere, so the difference arises inside the router on the host. A figure of one run is
+therefore not exact for a rebuild elsewhere, and closure keeps margin: the Vt swaps aim at 5 ps of
+setup and both ECO stages at 8 ps of hold, where sign-off needs 0 ps and the integration notes
+6 ps.
 
 `build/` holds every result. A fresh checkout rebuilds all of them from the committed files.
