@@ -143,7 +143,9 @@ global_route -end_incremental -congestion_report_file $out/5_eco_route_congestio
 # On a routed block the router can stop on a pin without an access point (DRT-1231) on a net that
 # the repair did not touch. That net loses its wires too, and the router runs again.
 for {set attempt 1} {1} {incr attempt} {
-  set command [list detailed_route -output_drc $out/5_eco_route_drc.rpt -verbose 1]
+  # The markers after each iteration show where the incremental passes, which leave every routed
+  # net alone, stand, and which nets the later passes have to open.
+  set command [list detailed_route -output_drc $out/5_eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
   if {![catch {tee -variable ::route_log $command} message]} break
   set pins {}
   foreach line [split $::route_log "\n"] {
