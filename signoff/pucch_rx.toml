@@ -65,7 +65,7 @@ reason = "the core's reset state crosses as a level that stays low for six core 
 # registers of the RTL without a partner and 9 of the netlist without one in run 016, and every
 # difference that it reported came through them.
 [[retimed]]
-registers = ["u_desc_in.in_word?14?", "u_combiner.seed?15?", "u_xform.u_ctrl.direct_addr*"]  # ? stands for the brackets, which a pattern reads as a set
+registers = ["u_desc_in.in_word[14]", "u_combiner.seed[15]", "u_xform.u_ctrl.direct_addr*"]
 reason = "Yosys's memory passes move these registers across the ROM reads that they address or feed"
 
 # PORTS WITHOUT LOGIC
