@@ -2,8 +2,11 @@
 # an SRAM input, from an input port and to an output port, at one corner in one session.
 #   CORNER=SS|TT|FF SDC=constraints/pucch_rx_func.sdc SPEF=build/signoff/pucch_rx/parasitics/ss.spef \
 #   FLOW_BUILD=build/flow openroad -exit scripts/hold_classes.tcl
-# The SPEF is sign-off's own extraction for that corner, so that the figures are sign-off's. Slack is
-# in the Liberty time unit (ps). A class without a path or a missing file fails the script.
+# The SPEF is sign-off's own extraction for that corner, and the classes inside the block then read as
+# sign-off does (run 016: 16.5 ps at SS on the same path). The port classes do not: sign-off times the
+# ports by its own port budgets, and this script by the SDC's delays alone (run 016: -1.0 ps here
+# against sign-off's +5.6 ps on scan_in[1] at FF), so port figures come from sign-off's slack items.
+# Slack is in the Liberty time unit (ps). A class without a path or a missing file fails the script.
 source flow/kit.tcl
 set_thread_count 4
 set corner $::env(CORNER)
