@@ -57,17 +57,6 @@ scheme = "synchroniser"
 from = ["u_event_cdc.active"]
 reason = "the core's reset state crosses as a level that stays low for six core cycles after the reset ends"
 
-# REGISTERS THAT SYNTHESIS MOVES
-# Yosys's memory passes move these registers across the ROM reads that they address or feed: the
-# descriptor's shape bit behind the DMRS count table (the netlist holds u_desc_in.shape_dmrs and
-# shape_dmrs_h0 as registers in its place), the transform's direct address behind its table and the
-# combiner's seed bit, for which the netlist holds three unnamed flops. The rtl check found these 18
-# registers of the RTL without a partner and 9 of the netlist without one in run 016, and every
-# difference that it reported came through them.
-[[retimed]]
-registers = ["u_desc_in.in_word[14]", "u_combiner.seed[15]", "u_xform.u_ctrl.direct_addr*"]
-reason = "Yosys's memory passes move these registers across the ROM reads that they address or feed"
-
 # PORTS WITHOUT LOGIC
 [[allow]]
 what = "constant_output"
