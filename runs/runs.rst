@@ -169,12 +169,12 @@ the macros.
      - 13,315 (rebuild), 13,247 (trial 2)
      - 015-spares-and-synthesis-trials.rst
    * - 016
-     - 47c5acc, 0cbf959 from the routed ECO on
-     - ``make signoff`` from an empty build folder; at landing in the routed ECO's second detailed route (DRT-1231 retry)
-     - -13.6 extracted before the ECO, +8.3 after the Vt swaps
-     - -59.9 before the ECO, 0 after the Vt swaps
-     - -2.8 ps FF after the Vt swaps
+     - 47c5acc, d7ebc9b from the routed ECO on
+     - ``make signoff`` from an empty build folder, whole sign-off run, SIGNOFF FAIL (rtl), mutants open
+     - -13.6 extracted before the ECO, +8.5 (sign-off, func SS)
+     - -59.9 before the ECO, 0 after
+     - +5.6 ps FF, +12.1 TT, +16.5 SS (sign-off)
      - 0
-     - 0 after the detailed route; sign-off not run
-     - 13,247 (synthesis), 15,374 placed after the Vt swaps
+     - 0 markers beyond stock rules on 97 windows; LVS and routing clean
+     - 13,247 (synthesis), 15,393 final (sign-off)
      - 016-closing-signoff-run.rst

@@ -9,96 +9,114 @@ AXI4-Stream output. APB on its own clock holds the configuration, counters and i
 
 ![Routed layout](runs/images/route_layout.png)
 
-The design is **not signed off**. Run 016, the closing `make signoff` of release 1.2 from an empty
-build folder, started at commit 47c5acc and ran through synthesis, placement with the spare cells,
-the clock tree, routing and the Vt-swap ECO. Its routed ECO stopped on a router error (DRT-1231),
-was fixed in commit 0cbf959, which changes only that stage's script, and was restarted from that
-stage. At this landing the restarted stage had met the same DRT-1231 on the same pin in the router's
-third iteration, now with the guides on every net, and its retry was rerouting that net in a second
-detailed route. Fill, GDS, the hand-off views, the project's checks on the routed design and the
-sign-off run had not run. Release 1.2 is therefore not the closed release that was planned: the last
-complete sign-off run is still run 014's (`runs/signoff.csv`, release 1.1, SIGNOFF OPEN on the
-mutants only). The picture above is run 016's routed database after the Vt swaps.
+Release 1.2 is run 016: `make signoff` from an empty build folder at commit 47c5acc. Its routed
+ECO stopped twice on a router error (DRT-1231), and the stage and those after it were redone at
+d7ebc9b, the release's commit; the commits between change only that stage's script, the flow check
+that CI runs and documents. The design is **not signed off**: the sign-off run ended SIGNOFF FAIL,
+with 28 checks passed, the mutants row open (a tool row) and the rtl check failed. That check found
+36 of 10,737 registers' next states different from the RTL, all of them behind 18 registers that
+Yosys's memory passes move across ROM reads, while the bench passes on both netlists and the final
+netlist is proved equal to the synthesized one; run 014's netlist had the same moved registers and
+passed it, and the cause was not found (runs/016). Hold at FF is 0.4 ps short of the 6 ps that the
+integration notes ask for. The picture above is run 016's final database.
 
 ## Targets and results
 
-Figures are those of run 014 (`runs/signoff.csv`, `runs/014-closing-signoff-run.rst`), the last
-complete sign-off run, unless a row names another run. Run 016's figures up to its Vt swaps are in
-`runs/016-closing-signoff-run.rst`. Power, IR drop and every path through an SRAM rest on the SRAMs' typical
-view and stated power, so they are estimates.
+Figures are those of run 016's sign-off run at d7ebc9b (`runs/signoff.csv`,
+`runs/016-closing-signoff-run.rst`) and of the project's checks in the same `make signoff`. Power, IR drop and every path through an SRAM rest on the SRAMs'
+typical view and stated power, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Worst-case allocation (16 PRBs, 14 symbols, hopping) | at most 24,000 cycles | 23,447 cycles | bench run `test=workload` (`FIGURE alloc_cycles`) |
 | Bench runs on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 gate-level runs | `bench`, `gatesim` |
 | RTL coverage, lines and branches | 90 % | 99.9 % of lines, 99.3 % of branches | `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), 17 of 20 in control | `mutants` |
-| Setup at SS, extracted | no negative slack | +3.2 ps (func), +570 ps (shift) | `slack` |
-| Hold, extracted | no negative slack | +5.3 ps at FF, +6.7 ps at TT, +9.6 ps at SS, with 3,459 hold buffers (216 on SRAM inputs) | `slack`, `make hold-buffers` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 279 ps at SS and 307 ps at FF against 320 ps | `electrical` |
-| Clock tree | skew and slew limits of the sign-off | 298 ps mean latency at the 267 core_clk port registers at SS, 34 ps port skew, 56.8 ps worst clock-pin slew at TT | `clocks` |
-| Power on the workload | reported | 69.3 mW (estimate) | `power` |
-| Static IR drop | at most 3 % per rail | 1.06 % (7.4 mV), an estimate on the SRAMs' stated power | `ir` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open, a tool row), 17 of 20 in control | `mutants`, `make mutant-replay` |
+| Setup at SS, extracted | no negative slack | +8.5 ps (func), +586.6 ps (shift) | `slack` |
+| Hold, extracted | no negative slack; 6 ps at every corner for the top (integration notes) | +5.6 ps at FF, +12.1 ps at TT, +16.5 ps at SS in both modes, with 3,807 hold buffers (324 on SRAM inputs); the 6 ps aim is missed at FF by 0.4 ps on one scan input | `slack`, `make hold-buffers` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 305.6 ps at SS, 277.5 ps at TT and 292.2 ps at FF against 320 ps | `electrical` |
+| Clock tree | skew and slew limits of the sign-off | 296 ps mean latency at the 266 core_clk port registers at SS, 27.3 ps port skew, 43.1 ps worst clock-pin slew at TT | `clocks` |
+| Power on the workload | reported | 68.9 mW (estimate) | `power` |
+| Static IR drop | at most 3 % per rail | 1.05 % (7.4 mV), an estimate on the SRAMs' stated power | `ir` |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean | `drc`, `lvs`, `routing` |
-| Equivalence, synthesized to final netlist | proved | proved | `equiv` |
-| Final netlist against the RTL | proved | 7 of 7; 531 of 32,718 compare points rest on random cycles | `rtl` |
+| Equivalence, synthesized to final netlist | proved | proved: 10,550 registers, 73 outputs, 706 SRAM inputs | `equiv` |
+| Final netlist against the RTL | proved | **fails**: 36 of 10,737 registers' next states differ, all behind 18 registers that synthesis moves across ROM reads (open) | `rtl` |
+| What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 6 cells added, 229 resized, none moved or removed, 232 nets rerouted | `frozen` |
+| Spare cells | at least 1 % of the cell area, every quarter of the L | 1,840 cells and 92 ties, 244.1 um2 (1.6 %), 18 to 34 clusters a quarter | `make check-spares` |
 | Die area | at most 46,470 um2 (frozen outline) | 46,469 um2, 224.100 x 207.360 um | `goals` |
 | Signal routing layers | M1 to M7, supply on M8 and M9 | M2 to M7 for signals, M1 to M9 for supply | `routing` |
-| Register-file read, write and bypass paths | reported at SS and FF | worst setup +9.9 ps at SS, every path listed in the integration notes | `make rf-paths` |
-| SLVT share of cells | at most 25 % | 18.6 % | `make vt-share` |
-| Starting utilization over the L | 52 % | 52.1 % | `make check-floorplan` |
-| Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,659 (100,990 without buffers and ties) | `size` |
-| Scan chains (one for apb_clk, seven balanced for core_clk, none ending on a synchronizer's first stage) | the chain check | passes with 294 apb_clk flops and 7 chains of 1,478 or 1,479 core_clk flops | `make check-chains` |
-| Scan shift through every chain, routed netlist | passes | 8 chains, 10,643 flops | `make scan-sim` |
+| Register-file read, write and bypass paths | reported at SS and FF | worst setup +10.4 ps at SS | `make rf-paths` |
+| SLVT share of cells | at most 25 % | 18.8 % | `make vt-share` |
+| Starting utilization over the L | 52 % | 51.9 %; 57.4 % in the final database with the spares, 56.8 % without | `make check-floorplan`, integration notes (Spare cells) |
+| Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,128 (100,549 without buffers and ties) | `size` |
+| Scan chains (one for apb_clk, seven balanced for core_clk, none ending on a synchronizer's first stage) | the chain check | passes with 294 apb_clk flops and 7 chains of 1,464 or 1,465 core_clk flops | `make check-chains` |
+| Scan shift through every chain, routed netlist | passes | 8 chains, 10,544 flops | `make scan-sim` |
 | No control output unknown after reset, routed netlist | passes | 6 outputs and 33 clock gates known | `make reset-xcheck` |
-| Hand-off views read back | every view loads | passes, and fails on each planted bad view | `make check-views` |
+| Hand-off views read back | every view loads, and the abstract leaves the notch free | passes (0 of 30 obstructions and 378 pin shapes over the notch), and fails on each planted bad view | `make check-views` |
 | Constraints before routing | `signoff run --early` | passes in CI | `make ci` |
 
 The specification estimates the block at about 50,000 cells, and the plan's first estimate was
 53,700. Synthesis gave about twice that, mainly because a 16 x 16 multiply maps to about 1,700 cells
 and the combiner alone holds five, and the register file and the pass scheduler came out larger as
 well. The plan was therefore corrected to the measured count plus the hold buffers, about 111,600
-cells (plan, Size). The RTL of run 014 synthesizes to 110,659 cells.
+cells (plan, Size). Run 016 synthesizes the frozen RTL to 110,128 cells.
 
 What is new or closed since run 014:
 
 * Spare cells. 92 clusters of 20 spare gates and flops (1,840 cells, 244.1 um2, 1.6 % of the
   standard-cell area) sit on a grid over the L, with their inputs tied and outputs open, and
-  `make check-spares` holds the final database to them (integration notes, Spare cells).
+  `make check-spares` found all of them, and their 92 ties, in place in the final database
+  (integration notes, Spare cells).
 * Setup before the ECO. Yosys had moved seq_gen's table register behind the 1024-entry table, which
   put the octant fold and the table select into one cycle. seq_gen is now synthesized with its
   registers where the RTL has them, and every other module exactly as before (runs/015). Global
   route went from -1.6 to +3.2 ps, and extracted setup before the ECO from -47.4 to -13.6 ps.
-* Hold. The ECO stages aim at 8 ps, from run 014's gap of 0.8 ps between the routed ECO's estimate
-  and the extraction and the spread between rebuilds. In run 016 the Vt swaps left +4.4 ps at SS and
-  -2.8 ps at FF, and the routed ECO added 6 hold buffers. That reroute had not ended at this
-  landing, so hold after the routed ECO is not measured.
-* The routed ECO's incremental route. The repair's own incremental global route destroys the wires
-  of the nets that it buffers, which is why run 014 found none to destroy. Handing the router the
-  guides of the changed nets and their neighbours only cut track assignment from 865,000 wires to
-  5,200, but the router's first three iterations still pass over the whole die (16 and 21 minutes
-  for the first two in run 016), and the third stopped on DRT-1231 at a pin that the ECO had not
-  touched. With the guides back on every net the same error came back on the same pin in the same
-  iteration, so the pruning did not cause it. The retry, which had never run because the error
-  holds only its code, now reads the pin from the router's log and reroutes that net, but each
-  retry is a whole new detailed route (runs/016). The whole-die passes and the error stay open.
-* ECO scope. `[frozen]` compares the final database with the routed one before the ECO stages,
-  keeping pins, pin order, outline, clock tree and logic. It has not run on run 016.
+* Hold. Both ECO stages aim at 8 ps. Sign-off reads +16.5 ps at SS, +12.1 ps at TT and +5.6 ps at
+  FF in both modes; the routed ECO's repair had left every hold path at +8.1 ps or more in its own
+  estimate.
+* The routed ECO's incremental route. On a routed database the router's first three iterations
+  route only the nets without wires and still visit the whole die (about 15 minutes each here), so
+  any ECO costs about three whole-die passes; and the repair's own incremental global route destroys
+  the wires of the nets that it buffers, which is why none were left to destroy (runs/016). The
+  stage's retry after DRT-1231 now works: it reads the pin from the router's log, frees that net
+  and routes again. The router ended with 137 markers of its own (135 on the clock tree's
+  non-default spacing, 2 shorts) that sign-off's routing check, which runs the checker afresh with
+  the technology LEF's rules and traces every wire, does not see.
+* ECO scope. `[frozen]` compares the final database with the routed one before the ECO stages and
+  passes on pins, pin order, outline, clock tree and logic: 6 cells added, 229 resized, 232 nets
+  rerouted.
 * The abstract leaves the notch free on every layer, and `make check-views` fails on an abstract
   whose obstructions or pins cover it.
 * The mutants row is a tool row: the check's proofs stop at fixed CPU limits that `patience` does not
-  raise. `make mutant-replay`, the own check that stands in, shows that none of the seven survivors
-  changes an output or an SRAM request in any cycle of the twelve bench runs.
+  raise (tried again in run 016's session). `make mutant-replay`, the own check that stands in,
+  shows that none of the seven survivors changes an output or an SRAM request in any cycle of the
+  twelve bench runs.
 
 What is open:
 
+* The rtl check fails: 36 of 10,737 registers' next states differ from the RTL (17 bits of the
+  combiner's `newton_hi`, 2 of the denoiser's `div_shift`, 17 of the descriptor decode). The RTL's
+  `u_desc_in.in_word[14]`, `u_combiner.seed[15]` and `u_xform.u_ctrl.direct_addr` have no partner
+  in the netlist, which holds the ROM outputs that they address or feed as registers instead
+  (`u_desc_in.shape_dmrs`, `shape_dmrs_h0` and three unnamed flops). Listing the 18 under
+  `[[retimed]]` left the same 36 (three of them reach no listed register), so the entry was taken
+  out again. The bench passes on both netlists and `equiv` proves the final netlist equal to the
+  synthesized one; run 014's netlist had the same moved registers and passed the check. Not
+  resolved, and not on the pending list.
 * Mutants: 23 of 30 caught, 26 needed (`signoff/pending`, a tool row).
+* Hold at FF is +5.6 ps, 0.4 ps short of the 6 ps that the integration notes ask for, on the path
+  from `scan_in[1]` through its new hold buffer to the first flop of its chain. The routed ECO's
+  repair estimated at least +8.1 ps there, and the flow's own extraction after it read +6.8 ps as
+  the worst at FF, so the gap between the repair's estimate and sign-off was at least 2.5 ps on this
+  path, against the 0.8 ps of run 014 that the 8 ps aim allowed for.
 * Extracted setup before the ECO stages is -13.6 ps, on the first butterfly lane's inputs, whose read
-  address reaches about 200 loads through a chain of six buffers (runs/016). The Vt swaps close it.
-* The routed ECO's detailed route stops in its third iteration on DRT-1231 at a scan-enable pin that
-  the ECO did not touch (run 016, twice), and each retry is a whole new detailed route.
-* Release 1.2's own sign-off run (run 016) had not ended at this landing, so hold at 6 ps, the
-  `[frozen]` figures and the rest of its sign-off results are not measured on it.
+  address reaches about 200 loads through a chain of six buffers that slew repair grew (runs/016).
+  The flow's layer RC matches the extraction within 8 %, so the fix lies in that net's buffer tree;
+  it was not tried. The Vt swaps close it.
+* The routed ECO's router stops in its third iteration on DRT-1231 at a scan-enable pin that the ECO
+  did not touch, and the retry costs a whole detailed route (about 50 minutes); why the router loses
+  that access point was not found. Its 137 markers stay through all 65 iterations; sign-off does not
+  see them, but the stage itself does not yet judge them.
 * The detailed route does not repeat between machines of the same kind (see Repeatability).
 * DRC covers the 97 windows that the tool drew, not the whole die.
 
@@ -169,7 +187,9 @@ On one machine the build repeats exactly at a fixed thread count. In run 015 a s
 route of the same global-route database gave the same first iteration, 35,612 violations at the
 end and the same count at every 10 % step, and the closing run's synthesis, placement, spare list,
 scan chains, clock-tree and global-route reports were identical to those of trial 2, which ran the
-same scripts an hour earlier.
+same scripts an hour earlier. Its routed ECO, run three times on the same database in two sessions,
+gave the same 6 hold buffers and 12 nets each time, and each first detailed route met the same 137
+markers in its first two iterations and stopped on the same pin in the third.
 
 Between machines of the same kind the detailed route does not repeat. Three builds of run 014's
 commit matched through global route (114,325 cells, setup -1.6 ps, hold +0.9 ps at FF), and the
