@@ -210,7 +210,7 @@ After the stage the flow's own extraction reads setup +8.5 ps at SS, and hold +1
 Sign-off
 --------
 
-Before the views, the command was stopped and sign-off's routing check was run alone on the final
+During the views, the command was stopped and sign-off's routing check was run alone on the final
 database (``signoff run --only routing``, 965 s): it passed, so the router's 137 markers are not
 markers by the LEF's rules. The command was then started again; make redid the views, and the
 project's checks all passed, each after failing on its planted bad input:
@@ -239,12 +239,13 @@ and ended::
    SIGNOFF FAIL pucch_rx (not signed off): 28 passed; failed: rtl; open: mutants; not applicable: antenna, rebuilt, levels, record
 
 Every other check passed. The 36 differing registers (17 bits of the combiner's ``newton_hi``, 2 of
-the denoiser's ``div_shift``, 17 of the descriptor decode) lie behind the 18 RTL registers that the
-netlist lacks. Those are registers that Yosys's memory passes move across the ROM reads that they
-address or feed: the descriptor's ``shape_dmrs = DMRS_COUNT[shape * 6 +: 3]`` becomes a register
-of the table's output (``u_desc_in.shape_dmrs`` and ``shape_dmrs_h0``) in place of
-``in_word[14]``, and the transform's direct address and the combiner's seed bit go the same way
-into three unnamed flops. The bench passes on both netlists (gatesim, 24 of 24), and ``equiv``
+the denoiser's ``div_shift``, 17 of the descriptor decode) all come, as the check says, through the
+18 RTL registers that the netlist lacks and the 9 netlist registers that the RTL lacks. The RTL
+computes ``shape_dmrs = DMRS_COUNT[shape * 6 +: 3]`` without a register, and the netlist holds that
+table's output as registers (``u_desc_in.shape_dmrs`` and ``shape_dmrs_h0``) and has no
+``in_word[14]``; three unnamed flops stand where the RTL has the transform's direct address and the
+combiner's seed bit. We read this as Yosys's memory passes moving registers across ROM reads, as
+they did in seq_gen (runs/015), but did not trace it in the synthesis log. The bench passes on both netlists (gatesim, 24 of 24), and ``equiv``
 proves the final netlist equal to the synthesized one, register by register. Run 014's netlist has
 the same moved registers (the rebuild of its commit in run 015 holds ``shape_dmrs`` and no
 ``direct_addr``), and its rtl check passed.

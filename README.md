@@ -14,8 +14,8 @@ ECO stopped twice on a router error (DRT-1231), and the stage and those after it
 d7ebc9b, the release's commit; the commits between change only that stage's script, the flow check
 that CI runs and documents. The design is **not signed off**: the sign-off run ended SIGNOFF FAIL,
 with 28 checks passed, the mutants row open (a tool row) and the rtl check failed. That check found
-36 of 10,737 registers' next states different from the RTL, all of them behind 18 registers that
-Yosys's memory passes move across ROM reads, while the bench passes on both netlists and the final
+36 of 10,737 registers' next states different from the RTL, all of them through 18 RTL registers
+that the netlist holds elsewhere, next to ROM reads, while the bench passes on both netlists and the final
 netlist is proved equal to the synthesized one; run 014's netlist had the same moved registers and
 passed it, and the cause was not found (runs/016). Hold at FF is 0.4 ps short of the 6 ps that the
 integration notes ask for. The picture above is run 016's final database.
@@ -40,7 +40,7 @@ typical view and stated power, so they are estimates.
 | Static IR drop | at most 3 % per rail | 1.05 % (7.4 mV), an estimate on the SRAMs' stated power | `ir` |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean | `drc`, `lvs`, `routing` |
 | Equivalence, synthesized to final netlist | proved | proved: 10,550 registers, 73 outputs, 706 SRAM inputs | `equiv` |
-| Final netlist against the RTL | proved | **fails**: 36 of 10,737 registers' next states differ, all behind 18 registers that synthesis moves across ROM reads (open) | `rtl` |
+| Final netlist against the RTL | proved | **fails**: 36 of 10,737 registers' next states differ, all through 18 RTL registers that the netlist holds elsewhere, next to ROM reads (open) | `rtl` |
 | What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 6 cells added, 229 resized, none moved or removed, 232 nets rerouted | `frozen` |
 | Spare cells | at least 1 % of the cell area, every quarter of the L | 1,840 cells and 92 ties, 244.1 um2 (1.6 %), 18 to 34 clusters a quarter | `make check-spares` |
 | Die area | at most 46,470 um2 (frozen outline) | 46,469 um2, 224.100 x 207.360 um | `goals` |
@@ -97,8 +97,10 @@ What is open:
 * The rtl check fails: 36 of 10,737 registers' next states differ from the RTL (17 bits of the
   combiner's `newton_hi`, 2 of the denoiser's `div_shift`, 17 of the descriptor decode). The RTL's
   `u_desc_in.in_word[14]`, `u_combiner.seed[15]` and `u_xform.u_ctrl.direct_addr` have no partner
-  in the netlist, which holds the ROM outputs that they address or feed as registers instead
-  (`u_desc_in.shape_dmrs`, `shape_dmrs_h0` and three unnamed flops). Listing the 18 under
+  in the netlist, which holds registers that the RTL lacks instead (`u_desc_in.shape_dmrs` and
+  `shape_dmrs_h0`, the output of a ROM that the RTL reads without a register, and three unnamed
+  flops); we read this as Yosys's memory passes moving registers across ROM reads, as in seq_gen,
+  but did not trace it. Listing the 18 under
   `[[retimed]]` left the same 36 (three of them reach no listed register), so the entry was taken
   out again. The bench passes on both netlists and `equiv` proves the final netlist equal to the
   synthesized one; run 014's netlist had the same moved registers and passed the check. Not
@@ -111,8 +113,9 @@ What is open:
   path, against the 0.8 ps of run 014 that the 8 ps aim allowed for.
 * Extracted setup before the ECO stages is -13.6 ps, on the first butterfly lane's inputs, whose read
   address reaches about 200 loads through a chain of six buffers that slew repair grew (runs/016).
-  The flow's layer RC matches the extraction within 8 %, so the fix lies in that net's buffer tree;
-  it was not tried. The Vt swaps close it.
+  The extraction's wire capacitance is at most 7 % above the flow's layer RC on any layer (M3), and
+  its resistance below it on every layer, so the fix lies in that net's buffer tree; it was not
+  tried. The Vt swaps close it.
 * The routed ECO's router stops in its third iteration on DRT-1231 at a scan-enable pin that the ECO
   did not touch, and the retry costs a whole detailed route (about 50 minutes); why the router loses
   that access point was not found. Its 137 markers stay through all 65 iterations; sign-off does not
