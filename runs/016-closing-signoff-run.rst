@@ -325,4 +325,5 @@ What was not checked or not met
 * DRC ran on 97 of the die's 483 windows, as the tool draws them.
 * The mutants row stays a tool row (23 of 30), with the replay standing in.
 * ``scripts/hold_classes.tcl`` was run at SS and FF only, and its port classes are not used.
-* CI was not run locally at the landing's commit; the last local run passed at 263e3fe.
+* CI (``.ci/run`` with an empty HOME, FLOW_THREADS=4 and SIGNOFF_CORES=4) passed locally at 6ae186a
+  in 29 min; the commits after it change documents only.
