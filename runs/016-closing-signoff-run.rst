@@ -255,7 +255,11 @@ database (``signoff run --only rtl``, 466 s). It failed the same way, 36 of 10,7
 that three of them (``u_denoiser.div_shift[1]``, ``div_shift[2]``, ``u_desc_in.dec_bad``) reach no
 listed register and must be proved. The entry changed nothing but the check's strength, so commit
 8e10c89 takes it out again, and the run of record is the sign-off run at d7ebc9b. Why the same
-structure passed in run 014 and fails here was not found. The failure is not on the pending list, so
+structure passed in run 014 and fails here was not found. All 36 are registers loaded through a
+constant table (``DMRS_COUNT``, ``PRB_LEGAL``, the denoiser's ``NSH``, the combiner's seed table)
+or from one; a likely mechanism, which we did not check, is that the netlist computes them in part
+from the registers that synthesis created (``shape_dmrs`` and the unnamed flops), whose start state
+the check leaves free, so that its random runs start from states that the design never reaches. The failure is not on the pending list, so
 the release's verdict is SIGNOFF FAIL.
 
 Sign-off figures of the database (the run at d7ebc9b, ``runs/signoff.csv``):

@@ -103,8 +103,10 @@ What is open:
   but did not trace it. Listing the 18 under
   `[[retimed]]` left the same 36 (three of them reach no listed register), so the entry was taken
   out again. The bench passes on both netlists and `equiv` proves the final netlist equal to the
-  synthesized one; run 014's netlist had the same moved registers and passed the check. Not
-  resolved, and not on the pending list.
+  synthesized one; run 014's netlist had the same moved registers and passed the check. A likely
+  mechanism, not checked, is that the netlist computes these next states in part from the
+  registers that synthesis created, whose start state the check leaves free. Not resolved, and not
+  on the pending list.
 * Mutants: 23 of 30 caught, 26 needed (`signoff/pending`, a tool row).
 * Hold at FF is +5.6 ps, 0.4 ps short of the 6 ps that the integration notes ask for, on the path
   from `scan_in[1]` through its new hold buffer to the first flop of its chain. The routed ECO's
