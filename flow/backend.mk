@@ -40,11 +40,13 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(STAGE_TCL)
 # leave. When the repair changes no cell it writes the database unchanged.
 # ECO_ROUTE chooses how the changed nets are routed. incremental (the default, release 1.2's
 # method): the router's incremental mode on the whole database (flow/eco_route.tcl). held: the
-# changed nets are routed against every other net held as fixed shapes, in rounds until the router
-# leaves no marker on them, at most four (flow/eco_route_repair.tcl, flow/eco_route_rounds.sh);
-# in run 019 it took 25 minutes at 13.5 GB against 76 at 39.5, but the router does not see
-# corner-to-corner spacing against the held wires, and sign-off's DRC found 21 such markers next
-# to the routed nets (runs/019), so it is not used for a release.
+# changed nets are routed against every other net held as fixed shapes, in rounds judged by the
+# router's markers and its checker over the new wires' regions, at most four, and the stage stops
+# if markers remain (flow/eco_route_repair.tcl, flow/eco_route_rounds.sh). It is not used for a
+# release: in run 019 the router did not hold the new wires to corner-to-corner spacing against the
+# held wires (sign-off's routing check found 71 markers, its DRC 21), and in trial 020, with the
+# held nets' patches kept and the check added, the markers on the changed nets grew from round to
+# round (71, 69, 120, 149) and the stage stopped (runs/020).
 ECO_ROUTE ?= incremental
 ifeq ($(ECO_ROUTE),held)
 ECO_ROUTE_SCRIPTS = flow/eco_route_repair.tcl flow/eco_route_rounds.sh flow/eco_hold.py flow/eco_detail_route.tcl \

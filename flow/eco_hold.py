@@ -2,12 +2,49 @@
 # openroad -python flow/eco_hold.py BASE.odb NETS.txt OUT.odb
 # Writes a copy of BASE in which the nets listed in NETS have no wires and every other routed
 # regular net is a special net: its wire shapes become special-wire boxes of the same layers and
-# extents, its global-route guides go, and its wire is removed. The router then routes only the
+# extents, the router's patches (RECT in DEF, which odb's path iterator leaves out) included, its
+# global-route guides go, and its wire is removed. The router then routes only the
 # listed nets, against the others' wires as fixed shapes. The copy serves the route alone:
 # flow/eco_splice.py copies the listed nets' new wires back into BASE.
 import sys
 
 import odb
+
+DECODER = odb.dbWireDecoder
+OP_MASK = 0x1F
+OP_RECT = 14  # odb's opcode of a patch; its three offsets follow as operands
+OP_OPERAND = 11
+
+
+def patches(wire):
+    """The wire's patches as (layer, x0, y0, x1, y1). Each is stored as four offsets from the
+    path's last point on the path's layer; the decoder gives the point and the layer, and the
+    offsets are read from the wire's own data, the n-th patch opcode for the n-th patch."""
+    raw = [i for i in range(wire.length()) if wire.getOpcode(i) & OP_MASK == OP_RECT]
+    found = []
+    decoder = DECODER()
+    decoder.begin(wire)
+    point = None
+    while True:
+        op = decoder.next()
+        if op == DECODER.END_DECODE:
+            break
+        if op == DECODER.POINT:
+            point = decoder.getPoint()[:2]
+        elif op == DECODER.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op == DECODER.RECT:
+            if len(found) >= len(raw) or point is None:
+                sys.exit(f"eco_hold: a patch of {wire.getNet().getName()} could not be placed")
+            i = raw[len(found)]
+            if any(wire.getOpcode(i + k) & OP_MASK != OP_OPERAND for k in (1, 2, 3)):
+                sys.exit(f"eco_hold: unparsed patch of {wire.getNet().getName()}")
+            dx0, dy0, dx1, dy1 = (wire.getData(i + k) for k in range(4))
+            found.append((decoder.getLayer(), point[0] + dx0, point[1] + dy0,
+                          point[0] + dx1, point[1] + dy1))
+    if len(found) != len(raw):
+        sys.exit(f"eco_hold: {len(raw)} patches of {wire.getNet().getName()}, {len(found)} decoded")
+    return found
 
 base_path, nets_path, out_path = sys.argv[1:4]
 db = odb.dbDatabase.create()
@@ -23,6 +60,7 @@ if missing:
 held = 0
 boxes = 0
 vias = 0
+rects = 0
 cleared = 0
 unrouted = []
 for net in block.getNets():
@@ -60,12 +98,15 @@ for net in block.getNets():
             else:
                 odb.dbSBox.create(swire, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
                 boxes += 1
+    for layer, x0, y0, x1, y1 in patches(wire):
+        odb.dbSBox.create(swire, layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), "NONE")
+        rects += 1
     odb.dbWire.destroy(wire)
     net.clearGuides()
     net.setSpecial()
     held += 1
 
 print(f"eco_hold: {len(listed)} nets to route ({cleared} had wires), {held} nets held as special "
-      f"wires ({boxes} segments, {vias} vias), {len(unrouted)} nets with pins and no wire held "
+      f"wires ({boxes} segments, {vias} vias, {rects} patches), {len(unrouted)} nets with pins and no wire held "
       f"without shapes{': ' + ', '.join(unrouted[:5]) if unrouted else ''}")
 odb.write_db(db, out_path)

@@ -3,9 +3,9 @@
 # After flow/eco_route_repair.tcl has repaired and written 5_eco_route_patched.odb with the list of nets
 # to route, each round holds every other routed net (flow/eco_hold.py), routes the listed nets
 # (flow/eco_detail_route.tcl), copies their wires into the database (flow/eco_splice.py) and checks
-# the router's markers (flow/eco_route_check.tcl). A round whose router left markers on the ECO's nets
-# or cells hands the nets of those markers to the next, for at most four rounds; markers that remain
-# after the fourth are reported and left to sign-off's routing, DRC and LVS checks.
+# them (flow/eco_route_check.tcl: the router's markers and its checker run afresh over the round's
+# regions). A round that leaves markers on the ECO's nets or cells hands the nets of those markers
+# to the next, for at most four rounds; markers that remain after the fourth stop the stage.
 set -eu
 b=$FLOW_BUILD
 run="openroad -no_init -no_splash -exit -threads $FLOW_THREADS"
@@ -25,7 +25,8 @@ while :; do
     $run -log "$b/5_eco_route_detail_$round.log" flow/eco_detail_route.tcl > /dev/null
     grep -E "DRT-0199|DRT-0267\] cpu time.*peak" "$b/5_eco_route_detail_$round.log" | tail -2
     $run -python flow/eco_splice.py "$b/5_eco_route_spliced.odb" "$b/5_eco_route_nets_$round.txt" \
-        "$b/5_eco_route_routed.odb" "$b/5_eco_route_spliced.odb" > "$b/5_eco_route_splice_$round.log" 2>&1 \
+        "$b/5_eco_route_routed.odb" "$b/5_eco_route_spliced.odb" "$b/5_eco_route_cells.txt" \
+        "$b/5_eco_route_boxes_$round.txt" > "$b/5_eco_route_splice_$round.log" 2>&1 \
         || { tail -5 "$b/5_eco_route_splice_$round.log"; exit 1; }
     tail -1 "$b/5_eco_route_splice_$round.log"
     $run -log "$b/5_eco_route_check_$round.log" flow/eco_route_check.tcl > /dev/null
@@ -34,10 +35,8 @@ while :; do
         break
     fi
     if [ $round -ge 4 ]; then
-        # The stage does not fail on the router's markers, as the whole-die incremental route
-        # before it did not: sign-off's routing, DRC and LVS checks judge the result.
-        echo "eco_route_rounds: markers on the ECO's nets or cells remain after $round rounds (5_eco_route_drc_$round.rpt)"
-        break
+        echo "eco_route_rounds: markers on the ECO's nets or cells remain after $round rounds (5_eco_route_check_$round.rpt)"
+        exit 1
     fi
     round=$((round + 1))
 done

@@ -208,3 +208,13 @@ the macros.
      - 21 markers beyond stock rules on 97 windows (M2.S.6, M3.S.6); routing 71 markers; LVS clean
      - 13,247 (synthesis), 15,396 final (sign-off)
      - 019-closing-signoff-run.rst
+   * - 020
+     - 09f8cf4 working tree (held-net route), on run 019's stages up to the Vt-swap ECO
+     - routed ECO with ``ECO_ROUTE=held`` only: stopped after 4 rounds with 149 markers on the changed nets
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - router's checker: 71, 69, 120, 149 markers on the changed nets by round
+     - not measured
+     - 020-held-route-trial.rst

@@ -1,8 +1,8 @@
 # PLANTED FAULT FOR THE ECO ROUTE CHECK
 # Sets up $FLOW_BUILD (a fault folder) as round 1 of the routed ECO on the stage's final database
 # and net list, with a router marker report that holds one planted M2 short between the first
-# routed net and a regular net that no round routed. The check must then ask for another round
-# (status again) that routes both.
+# routed net and a regular net that no round routed, and one small region for the checker (a 4 um
+# square at 10 um, 10 um). The check must then ask for another round (status again) that routes both.
 set src $::env(ECO_SOURCE)
 set out $::env(FLOW_BUILD)
 read_db $src/5_eco_route.odb
@@ -27,5 +27,9 @@ set file [open $out/5_eco_route_drc_1.rpt w]
 puts $file "violation type: Short"
 puts $file "\tsrcs: net:[lindex $listed 0] net:$victim"
 puts $file "\tbbox = (10.0000, 10.0000) - (10.0180, 10.0360) on Layer M2"
+close $file
+set dbu [$block getDbUnitsPerMicron]
+set file [open $out/5_eco_route_boxes_1.txt w]
+puts $file "[expr {8 * $dbu}] [expr {8 * $dbu}] [expr {12 * $dbu}] [expr {12 * $dbu}]"
 close $file
 puts "eco_route_short: short planted between [lindex $listed 0] and $victim"

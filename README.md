@@ -28,8 +28,12 @@ copied back. Run 019, `make signoff` from an empty build folder on a new machine
 corner-to-corner spacing markers (M2.S.6, M3.S.6) on its 97 windows, 20 of these where a net that the
 held-net route routed meets a held wire, which the router does not hold to that rule; every other
 check passed but the mutants row (`runs/019-closing-signoff-run.rst`).
-So the held-net route is not the default, and release 1.2 stays 45dcbb5. The head of main with the
-default route has not been run through sign-off.
+So the held-net route is not the default, and release 1.2 stays 45dcbb5. Trial 020 held the held
+nets' patches too (run 019 had dropped them) and judged each round by the router's checker run
+afresh over the new wires' regions: the markers on the changed nets grew from round to round (71,
+69, 120, 149), and the stage now stops when they remain after four rounds
+(`runs/020-held-route-trial.rst`). The head of main with the default route has not been run
+through sign-off.
 
 ## Targets and results
 
@@ -128,8 +132,13 @@ What is open:
   (35 minutes in run 017); why the router loses that access point was not found. The stage does
   not judge the router's own markers. The held-net route on main (`ECO_ROUTE=held`) routed run
   019's 349 nets in 25 minutes at 13.5 GB without DRT-1231, but its router misses corner-to-corner
-  spacing against the held wires, which failed sign-off's DRC (runs/019); the next step is to keep
+  spacing against the held wires, which failed sign-off's DRC (runs/019), and still does with the
+  held wires' patches kept (trial 020, where the rounds did not converge); the next step is to keep
   the nets near the changed ones regular, so that the router holds both sides to the rule.
+* The router's checker reports different markers with different gcell grids (trial 020): on run
+  019's final database, with 3 um gcells it finds two corner-spacing markers that sign-off's DRC
+  also found and that sign-off's routing check does not, and 11 markers in one 20 um region of the
+  detailed route before any ECO. Whether those 11 are real was not settled.
 * The stages before the routed ECO were built once, in run 016 at 47c5acc, and not rebuilt at
   45dcbb5, whose changes they do not read.
 * The detailed route does not repeat between machines of the same kind (see Repeatability).
