@@ -29,6 +29,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 # Timing-driven global placement (see flow/place.tcl for its run time at this size)
 export GPL_TIMING_DRIVEN ?= 0
+# Levels of the read-address decode whose large select nets get a tree too (flow/rf_raddr_tree.tcl)
+export RF_TREE_DEPTH ?= 0
 # The worst endpoints of run 007 lost about 40 ps between the tree's repair and global route
 # (-16.6 ps, then -57.6 ps before the global-route repair), so placement and the tree repair setup
 # to 30 ps. Placement repairs slew to 10 % under the limit.

@@ -21,7 +21,7 @@ proc rf_bisect {items maxfan} {
   return [concat [rf_bisect [lrange $sorted 0 [expr {$half - 1}]] $maxfan] \
                  [rf_bisect [lrange $sorted $half end] $maxfan]]
 }
-proc rf_raddr_tree {maxfan cell} {
+proc rf_raddr_tree {maxfan cell depth minfan} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
@@ -40,6 +40,40 @@ proc rf_raddr_tree {maxfan cell} {
         }
       }
     }
+  }
+  # SELECT DECODE (opt-in: RF_TREE_DEPTH, 0 by default)
+  # The read multiplexer's select nets, which the decode derives from those nets within DEPTH
+  # levels of logic, carry 36 to 288 loads each after remove_buffers. A net there of more than
+  # MINFAN loads gets a tree of its own: run 019's worst extracted path ran through a repair chain
+  # on one of them. Trial 022 (depth 4, MINFAN 48: 21 more nets, 356 buffers in all) raised the
+  # first butterfly lane's worst endpoint from +13.1 to +25.5 ps at global route, but the first
+  # rotation lane's twiddle paths fell from -2.4 to -11.5 ps in the same study, and the stage's own
+  # figure from +6.1 to +4.5 ps; it has not been through detailed route, so it stays off.
+  set seen [dict create]
+  foreach net $nets { dict set seen [$net getName] 1 }
+  set frontier $nets
+  for {set d 0} {$d < $depth} {incr d} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} continue
+        foreach out [$inst getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+          set onet [$out getNet]
+          if {[dict exists $seen [$onet getName]]} continue
+          dict set seen [$onet getName] 1
+          lappend next $onet
+        }
+      }
+    }
+    foreach net $next {
+      set n 0
+      foreach load [$net getITerms] { if {[$load isInputSignal]} { incr n } }
+      if {$n > $minfan} { lappend nets $net }
+    }
+    set frontier $next
   }
   set count 0
   foreach net $nets {
@@ -70,4 +104,4 @@ proc rf_raddr_tree {maxfan cell} {
   }
   puts "rf_raddr_tree: $count buffers"
 }
-rf_raddr_tree 24 BUFx4_ASAP7_75t_R
+rf_raddr_tree 24 BUFx4_ASAP7_75t_R $::env(RF_TREE_DEPTH) 48

@@ -218,3 +218,13 @@ the macros.
      - router's checker: 71, 69, 120, 149 markers on the changed nets by round
      - not measured
      - 020-held-route-trial.rst
+   * - 022
+     - 105b06e working tree with the select-net trees (``RF_TREE_DEPTH=4``, in the flow, off, from the commit of this record)
+     - global route (trial, beside run 021)
+     - +4.5 at global route (run 021 +6.1); study on a fresh global route: first butterfly lane +25.5 (run 021 +13.1), design -11.5 (run 021 -2.4)
+     - 0 at global route
+     - -4.0 ps FF at global route
+     - 0
+     - not run
+     - 13,247 (synthesis), 15,344 at global route
+     - 022-select-decode-tree-trial.rst
