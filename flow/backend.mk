@@ -46,7 +46,9 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(STAGE_TCL)
 # release: in run 019 the router did not hold the new wires to corner-to-corner spacing against the
 # held wires (sign-off's routing check found 71 markers, its DRC 21), and in trial 020, with the
 # held nets' patches kept and the check added, the markers on the changed nets grew from round to
-# round (71, 69, 120, 149) and the stage stopped (runs/020).
+# round (71, 69, 120, 149) and the stage stopped (runs/020). ECO_NEAR (um, 0 by default) keeps the
+# nets near the changed nets' guides as regular nets with their wires, which the router checks
+# and may reroute (flow/eco_hold.py); trial 023 is its first route.
 ECO_ROUTE ?= incremental
 ifeq ($(ECO_ROUTE),held)
 ECO_ROUTE_SCRIPTS = flow/eco_route_repair.tcl flow/eco_route_rounds.sh flow/eco_hold.py flow/eco_detail_route.tcl \

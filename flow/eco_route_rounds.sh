@@ -20,15 +20,16 @@ while :; do
     export ECO_ROUND=$round
     echo "eco_route_rounds: round $round, $(wc -l < "$b/5_eco_route_nets_$round.txt") nets, $(date -u +%H:%M:%S)"
     $run -python flow/eco_hold.py "$b/5_eco_route_spliced.odb" "$b/5_eco_route_nets_$round.txt" \
-        "$b/5_eco_route_held.odb" > "$b/5_eco_route_hold_$round.log" 2>&1 || { tail -5 "$b/5_eco_route_hold_$round.log"; exit 1; }
-    tail -1 "$b/5_eco_route_hold_$round.log"
+        "$b/5_eco_route_held.odb" "$b/5_eco_route_near_$round.txt" > "$b/5_eco_route_hold_$round.log" 2>&1 \
+        || { tail -5 "$b/5_eco_route_hold_$round.log"; exit 1; }
+    grep "^eco_hold:" "$b/5_eco_route_hold_$round.log"
     $run -log "$b/5_eco_route_detail_$round.log" flow/eco_detail_route.tcl > /dev/null
     grep -E "DRT-0199|DRT-0267\] cpu time.*peak" "$b/5_eco_route_detail_$round.log" | tail -2
     $run -python flow/eco_splice.py "$b/5_eco_route_spliced.odb" "$b/5_eco_route_nets_$round.txt" \
         "$b/5_eco_route_routed.odb" "$b/5_eco_route_spliced.odb" "$b/5_eco_route_cells.txt" \
-        "$b/5_eco_route_boxes_$round.txt" > "$b/5_eco_route_splice_$round.log" 2>&1 \
+        "$b/5_eco_route_boxes_$round.txt" "$b/5_eco_route_near_$round.txt" > "$b/5_eco_route_splice_$round.log" 2>&1 \
         || { tail -5 "$b/5_eco_route_splice_$round.log"; exit 1; }
-    tail -1 "$b/5_eco_route_splice_$round.log"
+    grep "^eco_splice:" "$b/5_eco_route_splice_$round.log"
     $run -log "$b/5_eco_route_check_$round.log" flow/eco_route_check.tcl > /dev/null
     grep "^eco_route_check:" "$b/5_eco_route_check_$round.log"
     if [ "$(cat "$b/5_eco_route_status.txt")" = clean ]; then

@@ -1,5 +1,5 @@
 # SPLICE OF THE ECO'S WIRES
-# openroad -python flow/eco_splice.py BASE.odb NETS.txt ROUTED.odb OUT.odb CELLS.txt BOXES.txt
+# openroad -python flow/eco_splice.py BASE.odb NETS.txt ROUTED.odb OUT.odb CELLS.txt BOXES.txt [NEAR.txt]
 # Copies the new wires of the nets listed in NETS from ROUTED (the held-net route of
 # flow/eco_detail_route.tcl) into BASE and writes OUT. Every other net keeps BASE's wires as they
 # were. BOXES gets the regions that the check of the round covers. A wire refers to layers, vias, pins and cells by their numbers in the database, which the
@@ -10,6 +10,7 @@ import sys
 import odb
 
 base_path, nets_path, routed_path, out_path, cells_path, boxes_path = sys.argv[1:7]
+near_path = sys.argv[7] if len(sys.argv) > 7 else None
 base = odb.dbDatabase.create()
 odb.read_db(base, base_path)
 routed = odb.dbDatabase.create()
@@ -53,6 +54,34 @@ for name in names:
     length += wire.getLength()
 if unrouted:
     sys.exit(f"eco_splice: {len(unrouted)} listed nets have no new wires: {unrouted[:5]}")
+
+
+def encoding(wire):
+    return [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
+
+
+# NEIGHBOURS (flow/eco_hold.py, ECO_NEAR): the router may have rerouted a neighbour that it saw as a
+# regular net. Each whose wire differs from BASE's is copied too and appended to NETS, so that the
+# round's check covers and judges it as one of the round's nets.
+if near_path is not None:
+    with open(near_path) as file:
+        near = [line.strip() for line in file if line.strip()]
+    changed = []
+    for name in near:
+        source = routed_block.findNet(name)
+        target = base_block.findNet(name)
+        if source is None or target is None or source.getWire() is None or target.getWire() is None:
+            sys.exit(f"eco_splice: neighbour {name} lost its wires in the route")
+        if encoding(source.getWire()) == encoding(target.getWire()):
+            continue
+        odb.dbWire.destroy(target.getWire())
+        wire = odb.dbWire.create(target)
+        wire.append(source.getWire())
+        changed.append(name)
+    with open(nets_path, "a") as file:
+        file.writelines(name + "\n" for name in changed)
+    names += changed
+    print(f"eco_splice: {len(changed)} of {len(near)} neighbours rerouted and copied")
 dbu = base_block.getDbUnitsPerMicron()
 # REGIONS TO CHECK
 # The router's checker over the whole die needed more than the machine's 47 GB (run 019), so
