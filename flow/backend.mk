@@ -48,7 +48,8 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(STAGE_TCL)
 # held nets' patches kept and the check added, the markers on the changed nets grew from round to
 # round (71, 69, 120, 149) and the stage stopped (runs/020). ECO_NEAR (um, 0 by default) keeps the
 # nets near the changed nets' guides as regular nets with their wires, which the router checks
-# and may reroute (flow/eco_hold.py); trial 023 is its first route.
+# and may reroute (flow/eco_hold.py); in trial 023 (0.5 um, 15,509 such nets) the router's first
+# iteration took 13.5 min and 30 GB and left 3,585 markers, and the trial was stopped (runs/023).
 ECO_ROUTE ?= incremental
 ifeq ($(ECO_ROUTE),held)
 ECO_ROUTE_SCRIPTS = flow/eco_route_repair.tcl flow/eco_route_rounds.sh flow/eco_hold.py flow/eco_detail_route.tcl \

@@ -228,3 +228,13 @@ the macros.
      - not run
      - 13,247 (synthesis), 15,344 at global route
      - 022-select-decode-tree-trial.rst
+   * - 023
+     - 309a732 (``ECO_NEAR=0.5``), by hand, on run 021's Vt-swap database
+     - routed ECO, held-net route with neighbours kept regular: stopped in round 1's second iteration
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - router's first iteration: 3,585 markers, 13.5 min, about 30 GB
+     - not measured
+     - 023-held-route-neighbours-trial.rst
