@@ -10,11 +10,13 @@ its symbols east to the demapper past the notch, and takes APB, scan, clocks and
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
 and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-The sections Clock insertion, Hold margin, Abstract, Notch and Spare cells give the figures of
-release 1.2: run 016's ``make signoff`` from an empty build folder at commit 47c5acc (runs/016),
-with the routed ECO, the stages after it and the sign-off run redone at 45dcbb5 (run 017,
-runs/017). The other sections give the figures of run 014 (runs/014), which had the same RTL,
-outline, pins and clock-tree settings, and they were not measured again on runs 016 and 017.
+The sections Hold margin, Scan (chain lengths and shift), Power (power and IR drop) and Spare cells
+give the figures of release 1.2: run 021's ``make signoff`` from an empty build folder at commit
+105b06e (runs/021). Clock insertion, Abstract and Notch give those of run 017 (45dcbb5, runs/017),
+whose outline, pins, clock-tree settings and abstract writer are the same, and which were not
+measured again on run 021. The other sections, Port timing among them, give the figures of run 014
+(runs/014), which had the same RTL, outline, pins and clock-tree settings; they were not measured
+again on runs 016 to 021.
 
 Clocks
 ======
@@ -185,7 +187,7 @@ Hold margin
 
 An input hold slack is the time by which the chip may deliver an input earlier than the mean clock
 arrival, and an output hold slack the time that an output stays unchanged after it. The chip's own
-clock skew between a neighbour and this block must fit inside them. The worst hold slacks of run 017
+clock skew between a neighbour and this block must fit inside them. The worst hold slacks of run 021
 (release 1.2) in the functional mode are given below; the shift mode reads the same at every corner.
 
 .. list-table::
@@ -197,33 +199,32 @@ clock skew between a neighbour and this block must fit inside them. The worst ho
      - TT (ps)
      - FF (ps)
    * - Inside the block, and from an input port
-     - 18.2
-     - 13.3
+     - 9.4
+     - 14.2
      - 8.9
    * - On an SRAM input
-     - 63.2
-     - 28.7
-     - 8.9
+     - 63.9
+     - 29.4
+     - 9.8
    * - To an output port
-     - 90.0
-     - 60.3
-     - 38.9
+     - 86.3
+     - 52.6
+     - 31.3
 
 The first and last rows are sign-off's own slack items. The SRAM row comes from
-``scripts/hold_classes.tcl`` on sign-off's parasitics of that corner, which reads the paths inside
-the block as sign-off does (18.2 ps at SS and 13.3 ps at TT on the same paths) but not the ports,
-so it is used for that row only. At FF the worst path is from the input ``sym_tready`` to
-``u_sym_out.skid_valid``, the worst on an SRAM input from ``u_est_mem1.wd_q[82]`` to
-``u_est_mem1.u_macro/wd_in[82]`` (8.9 ps as well), and the worst to an output from
-``u_combiner.part_lo[0][10]`` to ``scan_out[5]``. At SS and TT the worst inside the block is from
-``u_xform.g_lane[0].u_bfly.zero_data[3]`` to ``u_xform.u_rf.entry[698]`` (scan input).
+``scripts/hold_classes.tcl`` on sign-off's parasitics of that corner, which reads the paths between
+registers as sign-off does (8.9 ps at FF on the same path) but not the ports, so it is used for that
+row only. At SS and TT the worst path is from the input ``scan_in[3]`` to ``u_data_mem0.wd_q[122]``
+(scan input); at FF from ``u_est_mem1.wd_q[18]`` to ``u_est_mem0.wd_q[17]`` (scan input). The worst
+on an SRAM input is ``u_est_mem0.wd_q[87]`` to ``u_est_mem0.u_macro/wd_in[87]`` at TT and FF, and
+the worst to an output from ``u_combiner.part_lo[0][10]`` to ``scan_out[5]`` at every corner.
 
 Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps
 worse than the same block timed alone (sign-off command help, Closing). The block therefore leaves
 at least 6 ps of hold at every corner inside and at its ports. The routed ECO aims at 10 ps: 6 ps,
 plus the 2.5 ps by which run 016's repair estimate stood above sign-off on a repaired path, plus
-the 0.7 ps spread between rebuilds, rounded up. Run 017 leaves 8.9 ps at FF, 13.3 ps at TT and
-18.2 ps at SS, in both modes. A chip whose own skew to this block is larger than that, or whose
+the 0.7 ps spread between rebuilds, rounded up. Run 021 leaves 8.9 ps at FF, 14.2 ps at TT and
+9.4 ps at SS, in both modes. A chip whose own skew to this block is larger than that, or whose
 flat timing reads more than 2.9 ps worse at FF, must time hold flat through the block's netlist and
 SPEF rather than from its Liberty models alone.
 
@@ -297,9 +298,9 @@ domain, and none ends on a synchronizer's first stage. In functional mode ``scan
    * - 1 to 7
      - ``scan_in[i]``, ``scan_out[i]``
      - ``core_clk``
-     - 1,478 each, 1,479 on chains 4, 5 and 6
+     - 1,464 each, 1,465 on chains 2 and 4
 
-The lengths are those of the chain check on the stitched database, 10,643 flops in all. The scan shift
+The lengths are those of the chain check on the stitched database of run 021, 10,544 flops in all. The scan shift
 simulation of the routed netlist shifts through all eight chains.
 
 .. list-table::
@@ -323,10 +324,10 @@ In shift both clocks run at 10 ns and come from separate tester channels, so the
 one-period bound. The shift SDC budgets 40 % of the period (4 ns) outside on every port, holds
 ``scan_en``, ``scan_mode`` and both port resets by case analysis, and is otherwise arranged like the
 functional one. In functional mode the scan ports keep a budget of 40 % of their own clock's period,
-while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 570.2 ps of setup at SS. Its worst
-hold is 5.3 ps at FF, on the same SRAM input as in the functional mode (see Hold margin). The worst
-hold from a scan input is 7.8 ps at FF, from ``scan_in[5]`` to ``u_combiner.part_lo[0][6]``, so the
-chip's scan routing must not bring ``scan_in`` earlier than the block's mean clock arrival.
+while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 580.0 ps of setup at SS (run 021). Its
+worst hold is the functional mode's at every corner (see Hold margin): 8.9 ps at FF, and at SS and
+TT 9.4 and 14.2 ps from the scan input ``scan_in[3]`` to ``u_data_mem0.wd_q[122]``, so the chip's
+scan routing must not bring ``scan_in`` earlier than the block's mean clock arrival.
 
 Abstract
 ========
@@ -406,15 +407,15 @@ its share.
      - Value
      - Basis
    * - Power on the workload
-     - 69.3 mW, of which 15.4 mW in the clock network and 1.1 mW leakage
+     - 68.9 mW, of which 15.0 mW in the clock network and 1.1 mW leakage (run 021)
      - Bench run ``test=workload`` (16 PRBs, 14 symbols, hopping) at 888 ps and 4 ns, at TT, on the
        final netlist with its parasitics, over 104.2 us of simulated time
    * - Static IR drop, VDD
-     - 1.05 %, 7.4 mV
+     - 1.04 %, 7.3 mV
      - The same power, with ideal supplies at the M9 pins. The worst point is on the SRAM of
        ``u_pass_mem1``.
    * - Static IR drop, VSS
-     - 1.06 %, 7.4 mV
+     - 1.05 %, 7.4 mV
      - As for VDD
 
 Both figures are estimates. The SRAMs have a typical view only, and their power is taken as stated,
@@ -485,16 +486,16 @@ the flow uses is within two grid steps of any point.
      - 1
      - holds every input of the cluster low
 
-That is 1,840 spare cells of 244.1 um2, 1.6 % of the 15,384 um2 of standard cells of the final
-database (run 017), and 92 tie cells. Over the core L (39,022 um2) the synthesized cells and SRAMs
-fill 51.9 %; after placement the cells and SRAMs fill 55.7 % with the spares and 55.0 % without the
+That is 1,840 spare cells of 244.1 um2, 1.6 % of the 15,377 um2 of standard cells of the final
+database (run 021), and 92 tie cells. Over the core L (39,022 um2) the synthesized cells and SRAMs
+fill 51.9 %; after placement the cells and SRAMs fill 55.6 % with the spares and 55.0 % without the
 spares and their ties (248 um2), and in the final database 57.5 % and 56.8 % (sign-off's cell
-area of 15,403.1 um2 in run 017, and the SRAMs' 7,022.4 um2). ``make check-spares`` found all
+area of 15,395.8 um2 in run 021, and the SRAMs' 7,022.4 um2). ``make check-spares`` found all
 1,932 spare and tie cells in place with their masters, tied and open, in the final database of run
-017. Every input is on the cluster's own tie net and every output is
+021. Every input is on the cluster's own tie net and every output is
 open. The cells are named ``spare_LL_CC_NN_cell`` after the grid line, the grid column and their
 place in the cluster (the tie is ``spare_LL_CC_tie``), so that a script finds the nearest cluster by
-name or by location. The picture below is run 017's final database, with the spares highlighted in
+name or by location. The picture below is run 021's final database, with the spares highlighted in
 green over the other cells.
 
 .. image:: ../runs/images/spare_cells.png

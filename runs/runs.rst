@@ -218,6 +218,16 @@ the macros.
      - router's checker: 71, 69, 120, 149 markers on the changed nets by round
      - not measured
      - 020-held-route-trial.rst
+   * - 021
+     - 105b06e (release 1.2)
+     - ``make signoff`` from an empty build folder on a new machine, default routed ECO: SIGNOFF OPEN, mutants only
+     - -11.0 extracted before the ECO, +16.4 after the Vt swaps, +16.2 (sign-off, func SS)
+     - -69.7 before the ECO, 0 after
+     - +8.9 ps FF, +14.2 TT, +9.4 SS (sign-off)
+     - 0
+     - 0 beyond stock rules on 97 windows; routing 0; LVS clean
+     - 13,247 (synthesis), 15,396 final (sign-off)
+     - 021-closing-signoff-run.rst
    * - 022
      - 105b06e working tree with the select-net trees (``RF_TREE_DEPTH=4``, in the flow, off, from the commit of this record)
      - global route (trial, beside run 021)

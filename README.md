@@ -9,36 +9,29 @@ AXI4-Stream output. APB on its own clock holds the configuration, counters and i
 
 ![Routed layout](runs/images/route_layout.png)
 
-Release 1.2 is commit 45dcbb5. Its layout comes from run 016, `make signoff` from an empty build
-folder at 47c5acc, continued as run 017: at 45dcbb5, which changes only the routed ECO's hold target
-and the sign-off configuration among the files that a stage reads, make redid the routed ECO and
-every stage after it, the project's checks and the whole sign-off run. The sign-off run ended
-**SIGNOFF OPEN** with 29 checks passed and only the mutants row open, a tool row of
-`signoff/pending` for which `make mutant-replay` stands in (see Tools). So the release is not
-signed off, since only SIGNOFF PASS is; every other check passes or, for antenna, rebuilt views, levels
-and the figure record, has nothing to judge. The picture above is
-run 017's final database.
+Release 1.2 is commit 105b06e. Its layout comes from run 021, one `make signoff` from an empty
+build folder at that commit, on a new machine, on 8 threads (`runs/021-closing-signoff-run.rst`):
+synthesis to GDS, the hand-off views, the project's checks and the whole sign-off run, 4 h 28 min
+in all. The sign-off run ended **SIGNOFF OPEN** with 29 checks passed and only the mutants row open,
+a tool row of `signoff/pending` for which `make mutant-replay` stands in (see Tools). So the release
+is not signed off, since only SIGNOFF PASS is; every other check passes or, for antenna, rebuilt
+views, levels and the figure record, has nothing to judge. The picture above is run 021's final
+database.
 
-Since the release, main adds a buffer tree by location for the register file's read address in
-placement (86435b0) and a second way for the routed ECO to route its changed nets, chosen with
-`ECO_ROUTE=held` (flow/eco_route_repair.tcl, flow/eco_route_rounds.sh): every other routed net is held
-as a special net with its wire shapes fixed, only the changed nets are routed, and their wires are
-copied back. Run 019, `make signoff` from an empty build folder on a new machine with both, ended
-**SIGNOFF FAIL**: sign-off's routing check found 71 markers (67 of them corner spacing) and its DRC 21
-corner-to-corner spacing markers (M2.S.6, M3.S.6) on its 97 windows, 20 of these where a net that the
-held-net route routed meets a held wire, which the router does not hold to that rule; every other
-check passed but the mutants row (`runs/019-closing-signoff-run.rst`).
-So the held-net route is not the default, and release 1.2 stays 45dcbb5. Trial 020 held the held
-nets' patches too (run 019 had dropped them) and judged each round by the router's checker run
-afresh over the new wires' regions: the markers on the changed nets grew from round to round (71,
-69, 120, 149), and the stage now stops when they remain after four rounds
-(`runs/020-held-route-trial.rst`). The head of main with the default route has not been run
-through sign-off.
+Release 1.2 was first cut at 45dcbb5 from run 016's build, continued as run 017 from the routed ECO
+on. 105b06e adds the register file's read-address buffer tree in placement and the opt-in held-net
+ECO route (`ECO_ROUTE=held`, not used by the release: it failed sign-off in run 019 and did not
+converge in trial 020). Run 021 uses the default whole-database incremental route of the routed ECO.
+
+Since 105b06e, main adds two opt-in trials, each off by default, so that the flow's stages are
+unchanged: trees for the read multiplexer's select nets (`RF_TREE_DEPTH`, trial 022 to global
+route, `runs/022-select-decode-tree-trial.rst`) and, for the held-net route, neighbours kept as
+regular nets (`ECO_NEAR`, trial 023, stopped, `runs/023-held-route-neighbours-trial.rst`).
 
 ## Targets and results
 
-Figures are those of run 017's sign-off run at 45dcbb5 (`runs/signoff.csv`,
-`runs/017-routed-eco-and-signoff-at-45dcbb5.rst`) and of the project's checks in the same `make signoff`. Power, IR drop and every path through an SRAM rest on the SRAMs'
+Figures are those of run 021's sign-off run at 105b06e (`runs/signoff.csv`,
+`runs/021-closing-signoff-run.rst`) and of the project's checks in the same `make signoff`. Power, IR drop and every path through an SRAM rest on the SRAMs'
 typical view and stated power, so they are estimates.
 
 | Target | Limit | Measured | Source |
@@ -47,22 +40,22 @@ typical view and stated power, so they are estimates.
 | Bench runs on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 gate-level runs | `bench`, `gatesim` |
 | RTL coverage, lines and branches | 90 % | 99.9 % of lines, 99.3 % of branches | `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open, a tool row), 17 of 20 in control | `mutants`, `make mutant-replay` |
-| Setup at SS, extracted | no negative slack | +8.4 ps (func), +586.6 ps (shift) | `slack` |
-| Hold, extracted | no negative slack; 6 ps at every corner for the top (integration notes) | +8.9 ps at FF, +13.3 ps at TT, +18.2 ps at SS in both modes, inside and at the ports, with 3,942 hold buffers (324 on SRAM inputs) | `slack`, `make hold-buffers` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 304.1 ps at SS, 277.5 ps at TT and 292.2 ps at FF against 320 ps | `electrical` |
-| Clock tree | skew and slew limits of the sign-off | 296 ps mean latency at the 266 core_clk port registers at SS, 27.3 ps port skew, 43.1 ps worst clock-pin slew at TT | `clocks` |
+| Setup at SS, extracted | no negative slack | +16.2 ps (func), +580.0 ps (shift) | `slack` |
+| Hold, extracted | no negative slack; 6 ps at every corner for the top (integration notes) | +8.9 ps at FF, +14.2 ps at TT, +9.4 ps at SS in both modes, inside and at the ports (output hold +31.3 ps at FF), with 3,997 hold buffers (325 on SRAM inputs) | `slack`, `make hold-buffers` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 293.8 ps at SS, 292.8 ps at TT and 307.5 ps at FF against 320 ps | `electrical` |
+| Clock tree | skew and slew limits of the sign-off | 296 ps mean latency at the 266 core_clk port registers at SS, 27.0 ps port skew, 45.0 ps worst clock-pin slew at TT | `clocks` |
 | Power on the workload | reported | 68.9 mW (estimate) | `power` |
 | Static IR drop | at most 3 % per rail | 1.05 % (7.4 mV), an estimate on the SRAMs' stated power | `ir` |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean | `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean (0 router violations, 576,133 um of wire) | `drc`, `lvs`, `routing` |
 | Equivalence, synthesized to final netlist | proved | proved: 10,550 registers, 73 outputs, 706 SRAM inputs | `equiv` |
-| Final netlist against the RTL | proved | passes: 10,086 of 10,737 registers proved, the rest on 64 random runs of 20,000 cycles with no difference; the registers that synthesis moves across ROM reads are listed under `[[retimed]]` | `rtl` |
-| What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 141 cells added, 229 resized, none moved or removed, 489 nets rerouted | `frozen` |
+| Final netlist against the RTL | proved | passes: 10,084 of 10,737 registers proved, the rest on 64 random runs of 20,000 cycles with no difference; the registers that synthesis moves across ROM reads are listed under `[[retimed]]` | `rtl` |
+| What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 175 cells added, 304 resized, none moved or removed, 550 nets rerouted | `frozen` |
 | Spare cells | at least 1 % of the cell area, every quarter of the L | 1,840 cells and 92 ties, 244.1 um2 (1.6 %), 18 to 34 clusters a quarter | `make check-spares` |
 | Die area | at most 46,470 um2 (frozen outline) | 46,469 um2, 224.100 x 207.360 um | `goals` |
 | Signal routing layers | M1 to M7, supply on M8 and M9 | M2 to M7 for signals, M1 to M9 for supply | `routing` |
-| Register-file read, write and bypass paths | reported at SS and FF | worst setup +10.5 ps at SS | `make rf-paths` |
-| SLVT share of cells | at most 25 % | 18.8 % | `make vt-share` |
-| Starting utilization over the L | 52 % | 51.9 %; 57.5 % in the final database with the spares, 56.8 % without | `make check-floorplan`, integration notes (Spare cells) |
+| Register-file read, write and bypass paths | reported at SS and FF | worst setup +16.2 ps at SS | `make rf-paths` |
+| SLVT share of cells | at most 25 % | 18.7 % | `make vt-share` |
+| Starting utilization over the L | 52 % | 51.9 %; 55.6 % after placement with the spares, 55.0 % without | `make check-floorplan`, integration notes (Spare cells) |
 | Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,128 (100,549 without buffers and ties) | `size` |
 | Scan chains (one for apb_clk, seven balanced for core_clk, none ending on a synchronizer's first stage) | the chain check | passes with 294 apb_clk flops and 7 chains of 1,464 or 1,465 core_clk flops | `make check-chains` |
 | Scan shift through every chain, routed netlist | passes | 8 chains, 10,544 flops | `make scan-sim` |
@@ -84,8 +77,9 @@ What is new or closed since run 014:
   (integration notes, Spare cells).
 * Hold of 6 ps at every corner. The routed ECO now aims at 10 ps: 6 ps, plus the 2.5 ps by which
   run 016's repair estimate stood above sign-off on a repaired path, plus the 0.7 ps spread between
-  rebuilds. Sign-off reads +18.2 ps at SS, +13.3 ps at TT and +8.9 ps at FF in both modes, inside
-  the block and at its ports (run 016: +5.6 ps at FF with an 8 ps aim).
+  rebuilds. Sign-off reads +9.4 ps at SS, +14.2 ps at TT and +8.9 ps at FF in both modes, inside
+  the block and at its ports, in run 021 (run 017: +18.2, +13.3 and +8.9 ps; run 016: +5.6 ps at FF
+  with an 8 ps aim).
 * The rtl check. Yosys's memory passes take the register ahead of a ROM read into the read port
   and move it behind the table. Besides the 18 RTL registers that this leaves without a partner,
   it moved copies of `u_desc_in.in_word[4:0]` (behind `PRB_LEGAL`) and `u_denoiser.len_idx`
@@ -106,8 +100,8 @@ What is new or closed since run 014:
   the checker afresh with the technology LEF's rules and traces every wire, does not see, and LVS
   finds no short.
 * ECO scope. `[frozen]` compares the final database with the routed one before the ECO stages and
-  passes on pins, pin order, outline, clock tree and logic: 141 cells added, 229 resized, 489 nets
-  rerouted.
+  passes on pins, pin order, outline, clock tree and logic: 175 cells added, 304 resized, 550 nets
+  rerouted (run 021).
 * The abstract leaves the notch free on every layer, and `make check-views` fails on an abstract
   whose obstructions or pins cover it.
 * The mutants row is a tool row: the check's proofs stop at fixed CPU limits that `patience` does not
@@ -121,26 +115,28 @@ What is open:
 * Mutants: 23 of 30 caught, 26 needed (`signoff/pending`, a tool row).
 * The rtl check rests in part on random cycles: 651 of its 32,690 compare points, and
   `u_desc_in.dec[36]`, behind a listed register, never changed in them.
-* Extracted setup before the ECO stages is -13.6 ps (run 016), on the first butterfly lane's
-  inputs, whose read address reaches about 200 loads through a chain of six buffers that slew
-  repair grew (runs/016). The read-address tree on main took it to -11.5 ps in run 019: the worst
-  paths now run through the read multiplexer's select decode, where repair grew the same kind of
-  chain one level down (an inverter with 39 loads, buffers with 50 and 66, a clone behind a long
-  wire); a tree for those select nets was not tried. The Vt swaps close it.
+* Extracted setup before the ECO stages is -11.0 ps in run 021 (-11.5 ps in run 019, -13.6 ps in
+  run 016 without the read-address tree), on the first butterfly lane and the transform control's
+  `rmw_value`; the worst path runs through the read multiplexer's select decode, where repair grew
+  the same kind of buffer chain one level below the address tree. Trees for the select nets
+  (trial 022, opt-in `RF_TREE_DEPTH`) gained 12.4 ps on that lane at global route but cost the
+  twiddle paths 9.1 ps there; they have not been through detailed route. The Vt swaps close the
+  miss (+16.4 ps in run 021).
 * The routed ECO's router stops in its third iteration on DRT-1231 at a scan-enable pin that the ECO
-  did not touch, in every attempt of runs 016 and 017, and the retry costs a second whole-die route
-  (35 minutes in run 017); why the router loses that access point was not found. The stage does
+  did not touch, in every attempt of runs 016 and 017 and in two of run 021's three attempts (a
+  different pin in each), and each retry costs another whole-die route: run 021's routed ECO took
+  1 h 47 min at a peak of 39.2 GB, and its third and last allowed attempt passed. Why the router loses
+  those access points was not found, and a fourth such stop would fail the stage. The stage does
   not judge the router's own markers. The held-net route on main (`ECO_ROUTE=held`) routed run
   019's 349 nets in 25 minutes at 13.5 GB without DRT-1231, but its router misses corner-to-corner
   spacing against the held wires, which failed sign-off's DRC (runs/019), and still does with the
-  held wires' patches kept (trial 020, where the rounds did not converge); the next step is to keep
-  the nets near the changed ones regular, so that the router holds both sides to the rule.
+  held wires' patches kept (trial 020, where the rounds did not converge); keeping the nets near
+  the changed ones regular (trial 023, `ECO_NEAR=0.5`, 15,509 nets) made the router's first iteration
+  as large as a whole-die one (13.5 min, about 30 GB, 3,585 markers), and the trial was stopped.
 * The router's checker reports different markers with different gcell grids (trial 020): on run
   019's final database, with 3 um gcells it finds two corner-spacing markers that sign-off's DRC
   also found and that sign-off's routing check does not, and 11 markers in one 20 um region of the
   detailed route before any ECO. Whether those 11 are real was not settled.
-* The stages before the routed ECO were built once, in run 016 at 47c5acc, and not rebuilt at
-  45dcbb5, whose changes they do not read.
 * The detailed route does not repeat between machines of the same kind (see Repeatability).
 * DRC covers the 97 windows that the tool drew, not the whole die.
 
@@ -219,13 +215,16 @@ Across machines the flow repeats through global route. Run 019, on a new machine
 synthesis as run 016 (110,134 cells, 13,247.1 um2) and the same placement, clock-tree and
 global-route figures as the trial of run 018 on the old machine (+16.9 ps after placement; 116,265
 cells, +6.1 ps and hold -4.0 ps at FF at global route). Its routed ECO's repair gave the same 176
-buffers and 349 nets in each of its four attempts.
+buffers and 349 nets in each of its four attempts. Run 021, on another new machine, again gave run
+019's figures through global route (116,265 cells, +6.1 ps, hold -4.0 ps at FF).
 
 Between machines of the same kind the detailed route does not repeat. Three builds of run 014's
 commit matched through global route (114,325 cells, setup -1.6 ps, hold +0.9 ps at FF), and the
 router's first iteration then left 35,751, 35,628 and 35,612 violations. One of them read extracted
 setup before the ECO of -41.8 ps against run 014's -47.4 ps, and after the Vt swaps 1.2 ps less
-setup and 0.7 ps less hold at FF. The flow gives the router the same inputs and thread count
+setup and 0.7 ps less hold at FF. Runs 019 and 021, from the same global route on two machines,
+left 36,297 and 35,561 violations after the router's first iteration, and read -11.5 and -11.0 ps of
+extracted setup before the ECO. The flow gives the router the same inputs and thread count
 everywhere, so the difference arises inside the router on the host. A figure of one run is
 therefore not exact for a rebuild elsewhere, and closure keeps margin: the Vt swaps aim at 5 ps of
 setup and 8 ps of hold, and the routed ECO at 10 ps of hold, where sign-off needs 0 ps and the
