@@ -68,7 +68,7 @@ ECO rows use extracted parasitics. Times are wall-clock, from the logs.
      - 116,440
      - +16.2 / 0
      - +9.3 / +8.9
-     - +5.3 / +6.8 (held-net route)
+     - +5.3 / +9.0 (held-net route)
      - 175 hold buffers, 3,997 in all, 15,376.7 um2; 348 nets rerouted; 1 h 47 min, peak 39.2 GB
 
 Through global route the figures equal run 019's, built on another machine, as run 019's equalled
