@@ -29,8 +29,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 # Timing-driven global placement (see flow/place.tcl for its run time at this size)
 export GPL_TIMING_DRIVEN ?= 0
-# Levels of the read-address decode whose large select nets get a tree too (flow/rf_raddr_tree.tcl)
-export RF_TREE_DEPTH ?= 0
+# Levels of the read-address decode whose large select nets get a tree too (flow/rf_raddr_tree.tcl).
+# Run 021's worst extracted paths before the ECO stages (-11.0 ps) ran from rf_raddr through the
+# select decode's repair chains into the first butterfly lane and rmw_value; trial 022's trees
+# gained that lane 12.4 ps at global route. Depth 4 is trial 022's setting, judged through detailed
+# route by the closing run that follows it.
+export RF_TREE_DEPTH ?= 4
 # The worst endpoints of run 007 lost about 40 ps between the tree's repair and global route
 # (-16.6 ps, then -57.6 ps before the global-route repair), so placement and the tree repair setup
 # to 30 ps. Placement repairs slew to 10 % under the limit.

@@ -145,7 +145,10 @@ global_route -end_incremental -congestion_report_file $out/5_eco_route_congestio
 
 # DETAILED ROUTE
 # On a routed block the router can stop on a pin without an access point (DRT-1231) on a net that
-# the repair did not touch. That net loses its wires too, and the router runs again.
+# the repair did not touch. That net loses its wires too, and the router runs again. Run 021 stopped
+# twice so, each time at another untouched scan-enable pin, and passed on the third and last attempt
+# then allowed; the stage now allows six, since each stop costs one attempt (25 to 35 minutes here)
+# and a fourth would otherwise fail a closing run.
 for {set attempt 1} {1} {incr attempt} {
   # The markers after each iteration show where the incremental passes, which leave every routed
   # net alone, stand, and which nets the later passes have to open.
@@ -164,7 +167,7 @@ for {set attempt 1} {1} {incr attempt} {
       lappend nets [$iterm getNet]
     }
   }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $nets] == 0} {
+  if {$attempt >= 6 || ![string match *DRT-1231* $message] || [llength $nets] == 0} {
     error "eco_route: detailed route failed: $message"
   }
   foreach net $nets {

@@ -41,14 +41,15 @@ proc rf_raddr_tree {maxfan cell depth minfan} {
       }
     }
   }
-  # SELECT DECODE (opt-in: RF_TREE_DEPTH, 0 by default)
+  # SELECT DECODE (RF_TREE_DEPTH, 4 in flow/config.mk; 0 leaves it out)
   # The read multiplexer's select nets, which the decode derives from those nets within DEPTH
   # levels of logic, carry 36 to 288 loads each after remove_buffers. A net there of more than
   # MINFAN loads gets a tree of its own: run 019's worst extracted path ran through a repair chain
   # on one of them. Trial 022 (depth 4, MINFAN 48: 21 more nets, 356 buffers in all) raised the
   # first butterfly lane's worst endpoint from +13.1 to +25.5 ps at global route, but the first
   # rotation lane's twiddle paths fell from -2.4 to -11.5 ps in the same study, and the stage's own
-  # figure from +6.1 to +4.5 ps; it has not been through detailed route, so it stays off.
+  # figure from +6.1 to +4.5 ps. Run 021's extracted miss before the ECO stages (-11.0 ps) lay on
+  # the select decode, not on the twiddle paths (+16.5 ps extracted), so the flow now builds them.
   set seen [dict create]
   foreach net $nets { dict set seen [$net getName] 1 }
   set frontier $nets

@@ -23,10 +23,11 @@ on. 105b06e adds the register file's read-address buffer tree in placement and t
 ECO route (`ECO_ROUTE=held`, not used by the release: it failed sign-off in run 019 and did not
 converge in trial 020). Run 021 uses the default whole-database incremental route of the routed ECO.
 
-Since 105b06e, main adds two opt-in trials, each off by default, so that the flow's stages are
-unchanged: trees for the read multiplexer's select nets (`RF_TREE_DEPTH`, trial 022 to global
-route, `runs/022-select-decode-tree-trial.rst`) and, for the held-net route, neighbours kept as
-regular nets (`ECO_NEAR`, trial 023, stopped, `runs/023-held-route-neighbours-trial.rst`).
+Since 105b06e, main adds, for the held-net route, neighbours kept as regular nets (`ECO_NEAR`, off
+by default; trial 023, stopped, `runs/023-held-route-neighbours-trial.rst`), and builds trees for the
+read multiplexer's select nets in placement (`RF_TREE_DEPTH` = 4; trial 022 to global route,
+`runs/022-select-decode-tree-trial.rst`), which release 1.2 (run 021) does not have. The routed ECO
+now allows six router attempts after DRT-1231 stops, where run 021 had three.
 
 ## Targets and results
 
@@ -119,8 +120,9 @@ What is open:
   run 016 without the read-address tree), on the first butterfly lane and the transform control's
   `rmw_value`; the worst path runs through the read multiplexer's select decode, where repair grew
   the same kind of buffer chain one level below the address tree. Trees for the select nets
-  (trial 022, opt-in `RF_TREE_DEPTH`) gained 12.4 ps on that lane at global route but cost the
-  twiddle paths 9.1 ps there; they have not been through detailed route. The Vt swaps close the
+  (trial 022, `RF_TREE_DEPTH`) gained 12.4 ps on that lane at global route but cost the
+  twiddle paths 9.1 ps there; main builds them since release 1.2, and they have not yet been through
+  detailed route. The Vt swaps close the
   miss (+16.4 ps in run 021).
 * The routed ECO's router stops in its third iteration on DRT-1231 at a scan-enable pin that the ECO
   did not touch, in every attempt of runs 016 and 017 and in two of run 021's three attempts (a
