@@ -3,9 +3,10 @@
 #   CORNER=SS|TT|FF SDC=constraints/pucch_rx_func.sdc SPEF=build/signoff/pucch_rx/parasitics/ss.spef \
 #   FLOW_BUILD=build/flow openroad -exit scripts/hold_classes.tcl
 # The SPEF is sign-off's own extraction for that corner, and the classes inside the block then read as
-# sign-off does (run 016: 16.5 ps at SS on the same path). The port classes do not: sign-off times the
-# ports by its own port budgets, and this script by the SDC's delays alone (run 016: -1.0 ps here
-# against sign-off's +5.6 ps on scan_in[1] at FF), so port figures come from sign-off's slack items.
+# sign-off does (run 016: 16.5 ps at SS on the same path). The SPEF is read before the SDC, which picks
+# each port budget's reference pin from the clock arrivals at the time it is read: read after it, as
+# this script did up to run 021, the port classes read up to 8 ps off sign-off's (run 016: -1.0 ps
+# against sign-off's +5.6 ps on scan_in[1] at FF), so port figures came from sign-off's slack items.
 # Slack is in the Liberty time unit (ps). A class without a path or a missing file fails the script.
 source flow/kit.tcl
 set_thread_count 4
@@ -16,8 +17,8 @@ foreach name {SDC SPEF} {
 foreach lib [concat [cell_libs $corner] $macro_libs] { read_liberty $lib }
 read_db $::env(FLOW_BUILD)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+read_sdc $::env(SDC)
 set sram_inputs {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro]] {
   if {[get_property $pin direction] eq "input" && ![string match *clk* [get_property $pin name]]} {
