@@ -10,13 +10,13 @@ its symbols east to the demapper past the notch, and takes APB, scan, clocks and
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
 and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-The sections Hold margin, Scan (chain lengths and shift), Power (power and IR drop) and Spare cells
-give the figures of release 1.2: run 021's ``make signoff`` from an empty build folder at commit
-105b06e (runs/021). Clock insertion, Abstract and Notch give those of run 017 (45dcbb5, runs/017),
-whose outline, pins, clock-tree settings and abstract writer are the same, and which were not
-measured again on run 021. The other sections, Port timing among them, give the figures of run 014
-(runs/014), which had the same RTL, outline, pins and clock-tree settings; they were not measured
-again on runs 016 to 021.
+The sections Clock insertion, Port timing, Hold margin, Scan (chain lengths and shift), Abstract,
+Power (power and IR drop), Spare cells and Register-file paths give the figures of release 1.2: run
+021's ``make signoff`` from an empty build folder at commit 105b06e (runs/021). The tables of Clock
+insertion, Port timing, Abstract and Register-file paths come from ``scripts/integration_figures.py``
+on that run's build folder, which reads sign-off's report, the views, the register-file table of
+``make rf-paths`` and the logs of ``scripts/port_slack.tcl``. No other section gives a figure that
+rests on the layout.
 
 Clocks
 ======
@@ -50,21 +50,21 @@ balance the neighbours' clocks to the arrival in the table at each corner.
      - 231.3
      - 197.2
    * - Largest distance from that mean (ps), at most 44.4
-     - 27.3
-     - 25.0
-     - 24.2
+     - 27.0
+     - 24.6
+     - 23.8
    * - Mean ``apb_clk`` arrival at the 68 port registers (ps)
-     - 78.7
+     - 78.6
      - 60.3
      - 50.6
    * - Largest distance from that mean (ps), at most 200
-     - 1.0
+     - 1.1
      - 1.3
-     - 1.5
+     - 1.6
 
-The figures are sign-off's clocks items of run 017 in the functional mode. The limit on the distance
+The figures are sign-off's clocks items of run 021 in the functional mode. The limit on the distance
 from the mean is the sign-off's, 5 % of each clock's period. The worst clock-pin slew at TT is
-43.1 ps against 60 ps, over 10,550 clock pins.
+45.0 ps against 60 ps, over 10,550 clock pins.
 
 SRAM clock advance
 ------------------
@@ -136,8 +136,13 @@ cycle. The 12 fF on ``sym_*`` covers the route across the notch to the demapper.
 The functional SDC sets each budget against the propagated clock. It sources the sign-off's SDC helper,
 which before the tree gives the plain ``-clock`` option and after it adds a ``-reference_pin`` on the
 register whose clock arrival lies nearest the mean, at each corner. The flow reads the SDC again once
-the tree is built, so the repair after the tree and every later stage see the budgets as sign-off
-does. The hand-off SDCs hold the reference pins by name (see Hand-off views). Every input and output
+the tree is built, so the repair after the tree and every later stage see budgets against the tree.
+The helper picks each reference pin from the arrivals at the time the SDC is read, and the stages
+from the detailed route on (release 1.2) read the SDC before the extracted parasitics, so their
+reference pins can differ from sign-off's: on run 021's final database at FF, reading the SDC first
+moved the worst input hold of the RE and descriptor inputs by 6 ps (4.5 and 6.3 ps against 10.5 and
+12.4 ps), mostly on the pessimistic side. Sign-off's own figures, and those below, are not
+affected. The hand-off SDCs hold the reference pins by name (see Hand-off views). Every input and output
 also carries a ``-min 0`` delay, so hold is checked at every port against the same mean arrival.
 
 The slack that each interface leaves inside its budget, worst bit, is given below. Inputs are measured
@@ -153,32 +158,37 @@ to their first register and outputs from their last.
      - Input hold at FF (ps)
      - Output hold at FF (ps)
    * - Descriptor
-     - 122.9
-     - 191.3
-     - 5.8
-     - 71.5
+     - 119.3
+     - 185.4
+     - 12.4
+     - 78.5
    * - REs
-     - 225.8
-     - 192.9
-     - 5.3
-     - 76.1
+     - 204.1
+     - 191.7
+     - 10.5
+     - 77.8
    * - Symbols
-     - 49.8
-     - 98.1
-     - 14.0
-     - 58.5
+     - 35.1
+     - 97.0
+     - 15.2
+     - 54.3
    * - APB
-     - 2,250.9
-     - 2,164.5
-     - 12.1
+     - 2,250.3
+     - 2,161.1
+     - 12.2
      - 42.0
    * - Scan, functional mode
-     - 313.0
-     - 307.3
-     - 7.8
-     - 20.5
+     - 274.4
+     - 278.3
+     - 14.7
+     - 31.3
 
-The symbol input is ``sym_tready``, whose 49.8 ps at SS is the tightest setup at a port.
+The figures are run 021's, from ``scripts/port_slack.tcl`` at SS and FF on sign-off's parasitics of
+each corner, with the functional SDC read after the parasitics, so that each budget takes the
+reference pin of that corner as in sign-off; where both name the same path they agree with
+sign-off's slack items to 0.1 ps (``sym_tvalid`` output setup 97.0 ps at SS, ``scan_out[5]`` output
+hold 31.3 ps at FF). The symbol input is ``sym_tready``, whose 35.1 ps at SS is the tightest setup at
+a port.
 The worst output setup of the streams is on the handshake outputs (``desc_tready``, ``re_tready``,
 ``sym_tvalid``), whose registered value is gated by the port reset synchronizer's output.
 
@@ -213,7 +223,8 @@ clock skew between a neighbour and this block must fit inside them. The worst ho
 
 The first and last rows are sign-off's own slack items. The SRAM row comes from
 ``scripts/hold_classes.tcl`` on sign-off's parasitics of that corner, which reads the paths between
-registers as sign-off does (8.9 ps at FF on the same path) but not the ports, so it is used for that
+registers as sign-off does (8.9 ps at FF on the same path). It was run on run 021 before it read the
+parasitics ahead of the SDC, when its port figures still differed from sign-off's, so it gives that
 row only. At SS and TT the worst path is from the input ``scan_in[3]`` to ``u_data_mem0.wd_q[122]``
 (scan input); at FF from ``u_est_mem1.wd_q[18]`` to ``u_est_mem0.wd_q[17]`` (scan input). The worst
 on an SRAM input is ``u_est_mem0.wd_q[87]`` to ``u_est_mem0.u_macro/wd_in[87]`` at TT and FF, and
@@ -339,8 +350,8 @@ views stage writes the abstract with every occupied layer bloated to the boundin
 each layer's obstruction to the L, with the notch taken from the final database's placement
 blockage. The pins, and the VDD and VSS straps, are left as the tool writes them, and none of their
 shapes lies in the notch (see Notch for what this leaves to the chip). Run 016's abstract is the
-first that is written so, and ``make check-views`` read it back from run 017's final views with none
-of its 30 obstruction and 378 pin rectangles over the notch. Run 014's was written with the bloated obstructions and covers the
+first that is written so, and ``make check-views`` read it back from run 021's final views with none
+of its 30 obstruction and 378 pin rectangles on 15 layers over the notch. Run 014's was written with the bloated obstructions and covers the
 notch.
 
 .. list-table::
@@ -366,7 +377,7 @@ notch.
      -
 
 Coordinates are in um from the south-west corner of the block. A span runs from the outer edge of its
-first pin to that of its last, as the placer put them in the abstract of run 014, and a single pin is
+first pin to that of its last, as the placer put them in the abstract of run 021, and a single pin is
 given by its centre. The nearest pin lies 2.28 um from a corner. The exact positions are in the LEF.
 
 Power
@@ -533,7 +544,7 @@ the trivial output 0 of each group, which bypasses the rotator.
 The specification asks for the worst slack of every read, write and bypass path at both corners on
 the routed design. ``make rf-paths`` times them with OpenSTA on the final netlist and its SPEF, under
 the functional SDC, and writes build/flow/checks/rf_paths.csv. The figures below are taken from the
-table that run 014 wrote.
+table that run 021 wrote.
 
 A read port's figure is the worse of its two paths, from the entries and from its read address. A
 write port's is the worse of its paths into the entries and into the entries' clock-gate enables. The
@@ -549,48 +560,48 @@ address and enable to the read data.
      - Hold at FF (ps)
      - Setup limited by
    * - Read port 0
-     - 10.5
-     - 80.3
+     - 17.1
+     - 72.5
      - Address
    * - Read port 1
-     - 14.2
-     - 80.0
+     - 23.9
+     - 69.9
      - Address
    * - Read port 2
-     - 53.1
-     - 70.8
+     - 35.1
+     - 68.6
      - Address
    * - Read port 3
-     - 11.5
-     - 80.3
+     - 40.3
+     - 76.5
      - Address
    * - Read port 4
-     - 9.9
-     - 77.3
+     - 42.2
+     - 78.6
      - Address
    * - Read port 5
-     - 23.1
-     - 77.3
+     - 16.2
+     - 62.5
      - Address
    * - Write port 0
-     - 94.5
-     - 45.2
+     - 57.3
+     - 57.0
      - Gate enable
    * - Write port 1
-     - 20.1
-     - 46.3
+     - 19.6
+     - 59.6
      - Gate enable
    * - Write port 2
-     - 18.1
-     - 33.8
+     - 22.2
+     - 41.2
      - Gate enable
    * - Write-to-read bypass
-     - 38.7
-     - 80.1
-     - Write port 2 to read port 0
+     - 111.0
+     - 85.0
+     - Write port 2 to read port 1
 
-Every path meets setup at SS and hold at FF. The worst setup is read port 4 at 9.9 ps and the worst
-hold write port 2 at 33.8 ps. The bypass's worst hold is from write port 2 to read port 5. The table
+Every path meets setup at SS and hold at FF. The worst setup is read port 5 at 16.2 ps and the worst
+hold write port 2 at 41.2 ps. The bypass's worst hold is from write port 2 to read port 2. The table
 in build/flow/checks also gives hold at SS and setup at FF for each path part. No SRAM lies on these
 paths.
 
