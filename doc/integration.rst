@@ -223,9 +223,10 @@ clock skew between a neighbour and this block must fit inside them. The worst ho
 
 The first and last rows are sign-off's own slack items. The SRAM row comes from
 ``scripts/hold_classes.tcl`` on sign-off's parasitics of that corner, which reads the paths between
-registers as sign-off does (8.9 ps at FF on the same path). It was run on run 021 before it read the
-parasitics ahead of the SDC, when its port figures still differed from sign-off's, so it gives that
-row only. At SS and TT the worst path is from the input ``scan_in[3]`` to ``u_data_mem0.wd_q[122]``
+registers as sign-off does (8.9 ps at FF on the same path). Its SRAM figures come from a run before it
+read the parasitics ahead of the SDC, which moves only the ports' reference pins; run again so at FF,
+it gave sign-off's own port items too (8.9 ps in all, 31.3 ps to ``scan_out[5]``) and 10.5 ps from
+an input (``re_tdata[45]``). At SS and TT the worst path is from the input ``scan_in[3]`` to ``u_data_mem0.wd_q[122]``
 (scan input); at FF from ``u_est_mem1.wd_q[18]`` to ``u_est_mem0.wd_q[17]`` (scan input). The worst
 on an SRAM input is ``u_est_mem0.wd_q[87]`` to ``u_est_mem0.u_macro/wd_in[87]`` at TT and FF, and
 the worst to an output from ``u_combiner.part_lo[0][10]`` to ``scan_out[5]`` at every corner.
