@@ -14,7 +14,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_layout.png $(FLOW_BUILD)/6_final_spares.png
-eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb $(FLOW_BUILD)/5_eco_hold.odb
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
@@ -68,6 +68,11 @@ else
 $(error ECO_ROUTE is incremental or held, not $(ECO_ROUTE))
 endif
 
+# A second round of the routed ECO on its own result, with its extracted parasitics, for the
+# endpoints whose hold the first round's estimate overstated (flow/eco_hold_round.tcl).
+$(FLOW_BUILD)/5_eco_hold.odb: $(FLOW_BUILD)/5_eco_route.odb flow/eco_hold_round.tcl flow/eco_route.tcl $(STAGE_TCL)
+	$(OPENROAD) -log $(FLOW_BUILD)/5_eco_hold.log flow/eco_hold_round.tcl
+
 # test-eco-route-check (ECO_ROUTE = held) shows that the held-net rounds' check acts on a router
 # marker on the ECO's nets: with a short planted between a routed net and another, it must ask for
 # another round.
@@ -81,7 +86,7 @@ test-eco-route-check: $(FLOW_BUILD)/5_eco_route.odb
 	test "$$(cat $(FLOW_BUILD)/eco_fault/5_eco_route_nets_2.txt | wc -l)" -eq 2
 
 # finish.tcl writes the final database, DEF and netlist, then streams the GDS
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco_route.odb flow/finish.tcl flow/stream_gds.py $(FLOW_TCL)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco_hold.odb flow/finish.tcl flow/stream_gds.py $(FLOW_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.gds

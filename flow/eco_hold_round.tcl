@@ -1,0 +1,79 @@
+# ROUTED ECO, SECOND ROUND
+# The routed ECO (flow/eco_route.tcl) repairs hold on the route stage's parasitics for every net but
+# its new ones, whose delay it takes from the global route. In run 024 that estimate stood 5 ps
+# above the extraction after the reroute on one repaired path: the repair put a hold buffer on
+# u_est_mem1.wd_q[126] to u_xform.u_twiddle.tw_i[11] (scan input) for its 10 ps target, and the
+# extracted database read 4.9 ps at FF, under the 6 ps that the integration notes (Hold margin) ask
+# for. This round runs the same stage once more on its result, with that result's extracted
+# parasitics, so that the repair now sees the first round's buffers as routed, and the same router
+# retries after DRT-1231. When no endpoint is under the target the repair changes nothing, and the
+# database is written unchanged with no route.
+#
+# flow/eco_route.tcl is sourced as it is, with its file names mapped: it reads 5_eco_route.odb and
+# 5_eco_route.spef in place of 5_eco.odb and 5_route.spef, and writes 5_eco_hold.* in place of
+# 5_eco_route.*.
+set ::eco_hold_map {
+  5_eco.odb 5_eco_route.odb
+  5_route.spef 5_eco_route.spef
+  5_eco_route.odb 5_eco_hold.odb
+  5_eco_route.spef 5_eco_hold.spef
+  5_eco_route_congestion.rpt 5_eco_hold_congestion.rpt
+  5_eco_route_drc.rpt 5_eco_hold_drc.rpt
+}
+proc eco_hold_path {path} {
+  set name [file tail $path]
+  foreach {from to} $::eco_hold_map {
+    if {$name eq $from} {
+      return [file join [file dirname $path] $to]
+    }
+  }
+  return $path
+}
+# Inputs: read_db and read_spef take the first round's result. Outputs: write_db, write_spef and the
+# reports take this round's names. The first round's SPEF, read back at the end of eco_route.tcl
+# under the name 5_eco_route.spef, is this round's own, so reads of it after this round's
+# write_spef map to 5_eco_hold.spef.
+set ::eco_hold_written 0
+rename read_db eco_hold_read_db
+proc read_db {args} {
+  eco_hold_read_db {*}[lreplace $args end end [eco_hold_path [lindex $args end]]]
+}
+rename read_spef eco_hold_read_spef
+proc read_spef {args} {
+  set path [lindex $args end]
+  if {[file tail $path] eq "5_route.spef"} {
+    set path [eco_hold_path $path]
+  } elseif {[file tail $path] eq "5_eco_route.spef" && $::eco_hold_written} {
+    set path [eco_hold_path $path]
+  }
+  eco_hold_read_spef {*}[lreplace $args end end $path]
+}
+rename write_db eco_hold_write_db
+proc write_db {args} {
+  eco_hold_write_db {*}[lreplace $args end end [eco_hold_path [lindex $args end]]]
+}
+rename write_spef eco_hold_write_spef
+proc write_spef {args} {
+  eco_hold_write_spef {*}[lreplace $args end end [eco_hold_path [lindex $args end]]]
+  set ::eco_hold_written 1
+}
+foreach command {global_route detailed_route} {
+  rename $command eco_hold_$command
+  proc $command {args} [format {
+    set mapped {}
+    foreach arg $args { lappend mapped [eco_hold_path $arg] }
+    eco_hold_%s {*}$mapped
+  } $command]
+}
+source flow/stage_report.tcl
+rename stage_report eco_hold_stage_report
+proc stage_report {stage} {
+  eco_hold_stage_report [string map {5_eco_route 5_eco_hold} $stage]
+}
+# eco_route.tcl sources flow/stage_report.tcl itself, which would define stage_report again: the
+# mapped procedure is restored after that line by sourcing the script through this filter.
+set source [open flow/eco_route.tcl]
+set script [read $source]
+close $source
+set script [string map {"source flow/stage_report.tcl\n" ""} $script]
+eval $script
