@@ -65,6 +65,51 @@ foreach command {global_route detailed_route} {
     eco_hold_%s {*}$mapped
   } $command]
 }
+# The repair's own estimate is not enough either: in run 024's second round it inserted 33 buffers
+# and reported every endpoint at 10 ps or more, but none of them lay on the path to tw_i[11]/SI,
+# which the extraction after the reroute read at 5.2 ps as before. Its estimate of that path had
+# moved without any change on it. So, ahead of the repair, each endpoint that the first round's
+# extraction reads under the repair's target at SS or FF, and that has setup slack to spare, gets
+# a BUFx2 at its pin; the repair then works from there.
+set ::eco_hold_setup_reserve 30.0
+rename repair_timing eco_hold_repair_timing
+proc repair_timing {args} {
+  if {"-hold" in $args} {
+    set margin [lindex $args [expr {[lsearch -exact $args -hold_margin] + 1}]]
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      dict set ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set count 0
+    set skipped 0
+    dict for {name slack} $ends {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        incr skipped
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup < $::eco_hold_setup_reserve} {
+        puts [format "eco_hold: %s at %.1f ps of hold keeps its path, setup slack %s ps" $name $slack $setup]
+        incr skipped
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "eco_hold: no database pin for $name"
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_buf_$count -net_name eco_hold_net_$count
+      puts [format "eco_hold: buffer at %s, %.1f ps of hold by extraction" $name $slack]
+      incr count
+    }
+    puts "eco_hold: $count endpoints under $margin ps of hold buffered at their pins, $skipped left to the repair"
+  }
+  eco_hold_repair_timing {*}$args
+}
 source flow/stage_report.tcl
 rename stage_report eco_hold_stage_report
 proc stage_report {stage} {
