@@ -248,3 +248,13 @@ the macros.
      - router's first iteration: 3,585 markers, 13.5 min, about 30 GB
      - not measured
      - 023-held-route-neighbours-trial.rst
+   * - 024
+     - 0edfaba, continued at a67a9b1 and 0eaceb8 from the routed ECO's second round
+     - ``make signoff`` from an empty build folder with the select-net trees: SIGNOFF FAIL (one pin's slew)
+     - +6.9 extracted before the ECO, +6.9 after the Vt swaps, +4.7 (sign-off, func SS)
+     - 0 before the ECO
+     - +10.0 ps FF, +12.3 TT, +15.4 SS (sign-off)
+     - 0
+     - 0 beyond stock rules on 97 windows; routing 0; LVS clean
+     - 13,247 (synthesis), 15,380 final (sign-off)
+     - 024-closing-signoff-run.rst

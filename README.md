@@ -27,7 +27,16 @@ Since 105b06e, main adds, for the held-net route, neighbours kept as regular net
 by default; trial 023, stopped, `runs/023-held-route-neighbours-trial.rst`), and builds trees for the
 read multiplexer's select nets in placement (`RF_TREE_DEPTH` = 4; trial 022 to global route,
 `runs/022-select-decode-tree-trial.rst`), which release 1.2 (run 021) does not have. The routed ECO
-now allows six router attempts after DRT-1231 stops, where run 021 had three.
+now allows six router attempts after DRT-1231 stops, where run 021 had three, and runs a second
+round on its own result (`flow/eco_hold_round.tcl`), which buffers at their pins the endpoints that
+the first round's extraction reads under its 10 ps hold target.
+
+Run 024 built main so (`runs/024-closing-signoff-run.rst`): one `make signoff` from an empty build
+folder, continued twice from the routed ECO. It meets setup before the ECO stages (+6.9 ps
+extracted, against run 021's -11.0 ps) and 6 ps of hold at every corner (+10.0 ps at FF), and its
+routed ECO routed in one attempt per round (44 and 48 minutes), but sign-off **fails** on one pin's
+slew (326.2 ps against 320 ps) at the input of a second-round buffer, inserted after the stage's slew
+repair. So main's flow does not yet sign off, and release 1.2 stays 105b06e.
 
 ## Targets and results
 
@@ -117,18 +126,20 @@ What is open:
 * Mutants: 23 of 30 caught, 26 needed (`signoff/pending`, a tool row).
 * The rtl check rests in part on random cycles: 651 of its 32,690 compare points, and
   `u_desc_in.dec[36]`, behind a listed register, never changed in them.
-* Extracted setup before the ECO stages is -11.0 ps in run 021 (-11.5 ps in run 019, -13.6 ps in
-  run 016 without the read-address tree), on the first butterfly lane and the transform control's
-  `rmw_value`; the worst path runs through the read multiplexer's select decode, where repair grew
-  the same kind of buffer chain one level below the address tree. Trees for the select nets
-  (trial 022, `RF_TREE_DEPTH`) gained 12.4 ps on that lane at global route but cost the
-  twiddle paths 9.1 ps there; main builds them since release 1.2, and they have not yet been through
-  detailed route. The Vt swaps close the
-  miss (+16.4 ps in run 021).
+* Extracted setup before the ECO stages is -11.0 ps in release 1.2 (run 021; -11.5 ps in run 019,
+  -13.6 ps in run 016 without the read-address tree), on the first butterfly lane and the transform
+  control's `rmw_value`, through the read multiplexer's select decode. Main's select-net trees
+  (`RF_TREE_DEPTH` = 4) make it +6.9 ps in run 024, whose worst path is now the sequence generator's
+  table address through a slew-repair chain; the Vt swaps close run 021's miss (+16.4 ps).
+* Main's flow fails sign-off's slew check on one pin in run 024: the routed ECO's second round
+  inserts its endpoint buffers after the stage's slew repair. Setup also fell from +6.9 to +4.7 ps
+  in that round, on a path that no new buffer touches. Neither is fixed.
 * The routed ECO's router stops in its third iteration on DRT-1231 at a scan-enable pin that the ECO
   did not touch, in every attempt of runs 016 and 017 and in two of run 021's three attempts (a
   different pin in each), and each retry costs another whole-die route: run 021's routed ECO took
-  1 h 47 min at a peak of 39.2 GB, and its third and last allowed attempt passed. Why the router loses
+  1 h 47 min at a peak of 39.2 GB, and its third and last allowed attempt passed. Run 024's three
+  rounds each routed in one attempt (34 to 45 minutes of router, about 40 GB), still over the whole
+  die. Why the router loses
   those access points was not found, and a fourth such stop would fail the stage. The stage does
   not judge the router's own markers. The held-net route on main (`ECO_ROUTE=held`) routed run
   019's 349 nets in 25 minutes at 13.5 GB without DRT-1231, but its router misses corner-to-corner
@@ -219,7 +230,9 @@ synthesis as run 016 (110,134 cells, 13,247.1 um2) and the same placement, clock
 global-route figures as the trial of run 018 on the old machine (+16.9 ps after placement; 116,265
 cells, +6.1 ps and hold -4.0 ps at FF at global route). Its routed ECO's repair gave the same 176
 buffers and 349 nets in each of its four attempts. Run 021, on another new machine, again gave run
-019's figures through global route (116,265 cells, +6.1 ps, hold -4.0 ps at FF).
+019's figures through global route (116,265 cells, +6.1 ps, hold -4.0 ps at FF). Run 024, with the
+select-net trees, repeated trial 022's figures on the same machine through global route (114,693
+cells and +5.8 ps after the tree, 116,204 cells and +4.5 ps at global route).
 
 Between machines of the same kind the detailed route does not repeat. Three builds of run 014's
 commit matched through global route (114,325 cells, setup -1.6 ps, hold +0.9 ps at FF), and the
