@@ -152,7 +152,9 @@ What is open:
   also found and that sign-off's routing check does not, and 11 markers in one 20 um region of the
   detailed route before any ECO. Whether those 11 are real was not settled.
 * The detailed route does not repeat between machines of the same kind (see Repeatability).
-* DRC covers the 97 windows that the tool drew, not the whole die.
+* DRC covers the 97 windows that the tool drew, not the whole die. A second draw on run 021's GDS
+  (`signoff run --only drc --seed 2`, 97 windows, 949 s) also found no marker beyond the stock rules;
+  how many windows the two draws share was not counted exactly.
 
 The `signoff` command is the sign-off, and only its SIGNOFF PASS counts.
 
