@@ -14,7 +14,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_layout.png $(FLOW_BUILD)/6_final_spares.png
-eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb $(FLOW_BUILD)/5_eco_hold.odb
+eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb $(FLOW_BUILD)/5_eco_hold.odb $(FLOW_BUILD)/5_eco_setup.odb
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
@@ -33,7 +33,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_TCL)
 # ECO
 # Vt swaps on the routed database for the last setup, hold and slew misses, with no cell or wire
 # moved
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(STAGE_TCL)
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/vt_swap.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/5_eco.log flow/eco.tcl
 
 # Buffers and sizing with an incremental route for the slew, setup and hold misses that the swaps
@@ -73,6 +73,12 @@ endif
 $(FLOW_BUILD)/5_eco_hold.odb: $(FLOW_BUILD)/5_eco_route.odb flow/eco_hold_round.tcl flow/eco_route.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/5_eco_hold.log flow/eco_hold_round.tcl
 
+# Vt swaps on the second round's result, with its extracted parasitics, for paths under 8 ps of
+# setup at SS, since the routed ECO's router rewires nets that it did not mark (flow/eco_setup.tcl).
+# No cell or wire moves. The stage stops on a slew miss.
+$(FLOW_BUILD)/5_eco_setup.odb: $(FLOW_BUILD)/5_eco_hold.odb flow/eco_setup.tcl flow/vt_swap.tcl $(STAGE_TCL)
+	$(OPENROAD) -log $(FLOW_BUILD)/5_eco_setup.log flow/eco_setup.tcl
+
 # test-eco-route-check (ECO_ROUTE = held) shows that the held-net rounds' check acts on a router
 # marker on the ECO's nets: with a short planted between a routed net and another, it must ask for
 # another round.
@@ -86,7 +92,7 @@ test-eco-route-check: $(FLOW_BUILD)/5_eco_route.odb
 	test "$$(cat $(FLOW_BUILD)/eco_fault/5_eco_route_nets_2.txt | wc -l)" -eq 2
 
 # finish.tcl writes the final database, DEF and netlist, then streams the GDS
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco_hold.odb flow/finish.tcl flow/stream_gds.py $(FLOW_TCL)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco_setup.odb flow/finish.tcl flow/stream_gds.py $(FLOW_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.gds

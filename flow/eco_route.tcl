@@ -185,6 +185,13 @@ write_spef $out/5_eco_route.spef
 read_spef -corner slow $out/5_eco_route.spef
 read_spef -corner fast $out/5_eco_route.spef
 stage_report 5_eco_route
-puts "eco_route: [sta::max_slew_violation_count] pins over the slew limit after the repair"
+set slew_count [sta::max_slew_violation_count]
+puts "eco_route: $slew_count pins over the slew limit after the repair"
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout}
+# A slew miss on the extracted result stops the stage: the repair above worked to 5 % under the
+# limits on its estimate, so a miss here means that the estimate or the repair failed.
+if {$slew_count > 0} {
+  report_check_types -max_slew -violators
+  error "eco_route: $slew_count pins over the slew limit on the extracted result"
+}

@@ -2,7 +2,7 @@ source flow/kit.tcl
 set out $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
-set from $out/5_eco_hold.odb
+set from $out/5_eco_setup.odb
 set stage 6_final
 
 foreach lib [concat [cell_libs TT] $macro_libs] {

@@ -16,7 +16,8 @@ proc stage_report {stage} {
     if {[regexp {^(BUF|HB)} [$master getName]]} {
       incr buffers
     }
-    if {[string match hold* [$inst getName]]} {
+    # The hold repair names its buffers hold*, the routed ECO's second round eco_hold_buf_*.
+    if {[string match hold* [$inst getName]] || [string match eco_hold_buf_* [$inst getName]]} {
       incr hold_buffers
     }
     if {[string match spare_* [$inst getName]]} {

@@ -212,7 +212,7 @@ against the unmutated design in every cycle of the bench.
 | `make model-test`, `make budget`, `make cases` | model checks, cycle budget, bench vectors |
 | `make unit-front`, `make unit-back`, `make unit-xform`, `make unit-yosys` | unit benches, also on the RTL as Yosys reads it |
 | `make synth floorplan place` | the flow through placement, checkpoints in `build/flow/` |
-| `make grt`, `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree, global and detailed routing, the ECO stages on the routed database (Vt swaps, then sizing and buffers with an incremental route for what the swaps leave, then a second round of the same on its extracted result, which first buffers at their pins the endpoints still under its 10 ps hold target; `ECO_ROUTE=held` routes the changed nets against every other net held instead, see runs/019), fill and GDS, the hand-off views in `build/flow/views/` (GDS, abstract, netlist, SPEF, Liberty at SS, TT and FF, and an SDC for each mode) |
+| `make grt`, `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree, global and detailed routing, the ECO stages on the routed database (Vt swaps, then sizing and buffers with an incremental route for what the swaps leave, then a second round of the same on its extracted result, which first buffers at their pins the endpoints still under its 10 ps hold target, then Vt swaps for the paths under 8 ps of setup on that round's extracted result, with no cell or wire moved; `ECO_ROUTE=held` routes the changed nets against every other net held instead, see runs/019), fill and GDS, the hand-off views in `build/flow/views/` (GDS, abstract, netlist, SPEF, Liberty at SS, TT and FF, and an SDC for each mode) |
 | `make check-views` | reads every hand-off view back in a fresh OpenROAD session, and the GDS in KLayout, and fails if an obstruction or pin of the abstract covers the notch |
 | `make check-spares` | holds the final database (or `SPARE_DB`) to the spare cells that placement listed: in place, tied, open, at least 1 % of the cell area, out of the notch and halos, in every quarter |
 | `make mutant-replay` | the own check that stands in for the mutant proofs: each survivor patched into a copy of the RTL, the twelve bench runs compared with the unmutated design on every output and SRAM request in every cycle; `make test-mutant-replay` shows it failing on a caught mutant and on broken inputs |
