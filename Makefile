@@ -32,6 +32,6 @@ signoff-function:
 signoff: finish views
 	status=0; \
 	$(MAKE) -k check-floorplan check-floorplan-fault check-chains check-chains-fault \
-	  check-spares check-spares-fault mutant-replay test-mutant-replay test-backend-checks backend-checks hold-buffers test-check-views check-views $(ECO_ROUTE_TESTS) || status=1; \
+	  check-spares check-spares-fault mutant-replay test-mutant-replay test-backend-checks backend-checks hold-buffers test-check-views check-views test-eco-setup-slew $(ECO_ROUTE_TESTS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ CORNERS = SS TT FF
 MODES = func shift
 
 .PHONY: scan cts grt route finish views eco backend-checks scan-sim reset-xcheck vt-share rf-paths hold-buffers test-backend-checks \
-  check-views test-check-views test-eco-route-check
+  check-views test-check-views test-eco-route-check test-eco-setup-slew
 
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -78,6 +78,18 @@ $(FLOW_BUILD)/5_eco_hold.odb: $(FLOW_BUILD)/5_eco_route.odb flow/eco_hold_round.
 # No cell or wire moves. The stage stops on a slew miss.
 $(FLOW_BUILD)/5_eco_setup.odb: $(FLOW_BUILD)/5_eco_hold.odb flow/eco_setup.tcl flow/vt_swap.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(FLOW_BUILD)/5_eco_setup.log flow/eco_setup.tcl
+
+# test-eco-setup-slew shows that the last ECO stage stops on a slew miss: on the second round's
+# result with the driver of the net of most loads swapped to the weakest cell of its kind, it must
+# fail with pins over the slew limit.
+test-eco-setup-slew: $(FLOW_BUILD)/5_eco_hold.odb
+	rm -rf $(FLOW_BUILD)/slew_fault
+	mkdir -p $(FLOW_BUILD)/slew_fault
+	ECO_SOURCE=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD)/slew_fault $(OPENROAD) tests/faults/weak_driver.tcl > $(FLOW_BUILD)/slew_fault/plant.log
+	grep "^weak_driver:" $(FLOW_BUILD)/slew_fault/plant.log
+	! FLOW_BUILD=$(FLOW_BUILD)/slew_fault $(OPENROAD) flow/eco_setup.tcl > $(FLOW_BUILD)/slew_fault/eco_setup.log 2>&1
+	grep "eco_setup: [0-9]* pins over the slew limit" $(FLOW_BUILD)/slew_fault/eco_setup.log
+	test ! -e $(FLOW_BUILD)/slew_fault/5_eco_setup.odb
 
 # test-eco-route-check (ECO_ROUTE = held) shows that the held-net rounds' check acts on a router
 # marker on the ECO's nets: with a short planted between a routed net and another, it must ask for
