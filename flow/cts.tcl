@@ -39,9 +39,14 @@ proc arrival {iterm} {
 
 # The tree builder gives macros a tree of their own, clocked well ahead of the registers. Their
 # clock pins are taken off the net here and hung on the register tree once it is built, next to
-# a register that shared their clock net.
+# a register that shared their clock net. The SRAMs are kept in a list in the database's order:
+# the array below is keyed by object handles, which hold memory addresses, so its order changed
+# from one process to the next (runs 024 and 025 hung two pairs of SRAM buffers on their nets in
+# opposite orders, and the detailed routes then differed).
+set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  lappend srams $inst
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   set neighbours($inst) {}
@@ -79,7 +84,7 @@ set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set sram_advance 120
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach inst [array names neighbours] {
+foreach inst $srams {
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
