@@ -10,13 +10,15 @@ its symbols east to the demapper past the notch, and takes APB, scan, clocks and
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
 and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-The sections Clock insertion, Port timing, Hold margin, Scan (chain lengths and shift), Abstract,
-Power (power and IR drop), Spare cells and Register-file paths give the figures of release 1.2: run
-024's ``make signoff`` from an empty build folder at 0edfaba, continued from the routed ECO's second
-round to the release's commit 8f12e16 (runs/024). The tables of Clock
-insertion, Port timing, Abstract and Register-file paths come from ``scripts/integration_figures.py``
-on that run's build folder, which reads sign-off's report, the views, the register-file table of
-``make rf-paths`` and the logs of ``scripts/port_slack.tcl``. No other section gives a figure that
+The sections Clock insertion, Hold margin and Spare cells give the figures of release 1.2: run 025's
+one ``make signoff`` from an empty build folder at the release's commit 1ddd09e (runs/025). The
+sections Port timing, Scan (chain lengths and shift), Abstract, Power (power and IR drop) and
+Register-file paths still give the figures of run 024 (runs/024), the earlier cut of release 1.2 at
+8f12e16, and were not regenerated from run 025; run 025's sign-off figures for power, IR drop,
+output timing and scan shift are in runs/025. The tables of Clock insertion, Port timing, Abstract
+and Register-file paths come from ``scripts/integration_figures.py`` on a run's build folder, which
+reads sign-off's report, the views, the register-file table of ``make rf-paths`` and the logs of
+``scripts/port_slack.tcl``. No other section gives a figure that
 rests on the layout.
 
 Clocks
@@ -47,13 +49,13 @@ balance the neighbours' clocks to the arrival in the table at each corner.
      - TT
      - FF
    * - Mean ``core_clk`` arrival at the 266 port registers (ps)
-     - 296.2
-     - 231.1
-     - 197.0
+     - 296.6
+     - 231.4
+     - 197.3
    * - Largest distance from that mean (ps), at most 44.4
-     - 27.4
+     - 28.5
+     - 26.0
      - 25.2
-     - 24.5
    * - Mean ``apb_clk`` arrival at the 68 port registers (ps)
      - 78.3
      - 59.9
@@ -63,7 +65,7 @@ balance the neighbours' clocks to the arrival in the table at each corner.
      - 1.4
      - 1.6
 
-The figures are sign-off's clocks items of run 024 in the functional mode. The limit on the distance
+The figures are sign-off's clocks items of run 025 in the functional mode. The limit on the distance
 from the mean is the sign-off's, 5 % of each clock's period. The worst clock-pin slew at TT is
 47.3 ps against 60 ps, over 10,550 clock pins.
 
@@ -199,7 +201,7 @@ Hold margin
 
 An input hold slack is the time by which the chip may deliver an input earlier than the mean clock
 arrival, and an output hold slack the time that an output stays unchanged after it. The chip's own
-clock skew between a neighbour and this block must fit inside them. The worst hold slacks of run 024
+clock skew between a neighbour and this block must fit inside them. The worst hold slacks of run 025
 (release 1.2) in the functional mode are given below; the shift mode reads the same at every corner.
 
 .. list-table::
@@ -211,39 +213,42 @@ clock skew between a neighbour and this block must fit inside them. The worst ho
      - TT (ps)
      - FF (ps)
    * - Inside the block, and from an input port
-     - 15.0
-     - 11.6
-     - 9.5
+     - 16.6
+     - 13.0
+     - 8.3
    * - From an input port alone
-     - 25.7
-     - 21.1
-     - 10.1
+     - 26.8
+     - 21.9
+     - 8.3
    * - On an SRAM input
-     - 64.5
+     - 64.7
      - 30.2
-     - 10.3
+     - 9.4
    * - To an output port
-     - 83.4
-     - 50.8
-     - 29.9
+     - 82.9
+     - 50.7
+     - 30.5
 
 The first and last rows are sign-off's own slack items. The other two come from
 ``scripts/hold_classes.tcl`` on sign-off's parasitics of that corner, read before the SDC, which
-gives sign-off's own items for the first and last rows too (9.5 ps inside at FF, 29.9 ps to
-``scan_out[5]``). The worst path inside the block is from ``u_xform.u_ctrl.table_entry`` to a
-register-file entry (scan input) at SS and TT, and from register-file entry 616 to entry 667 (scan
-input) at FF. From an input it is ``scan_in[3]`` to ``u_data_mem0.wd_q[122]`` (scan input) at SS and
-TT, and ``re_tdata[26]`` to ``u_re_in.in_data[26]`` at FF. The worst on an SRAM input is
-``u_est_mem0.wd_q[62]`` to ``u_est_mem0.u_macro/wd_in[62]`` at SS and TT and ``wd_q[68]`` to
-``wd_in[68]`` at FF, and the worst to an output from ``u_combiner.part_lo[0][10]`` to ``scan_out[5]``
-at every corner.
+gives sign-off's own items for the first and last rows too (8.3 ps at FF, 30.5 ps to
+``scan_out[5]``). The worst path inside the block is from ``u_xform.u_ctrl.table_entry[123]`` to
+register-file entry 150 (scan input) at SS, and from the first butterfly lane's ``zero_data[3]`` to
+entry 698 (scan input) at TT; at FF the worst of all is from the input ``re_tdata[26]`` to
+``u_re_in.in_data[26]``, and the worst between registers ``u_data_mem1.wd_q[96]`` to
+``u_data_mem1.u_macro/wd_in[96]`` (9.4 ps), which is also the worst on an SRAM input. From an input
+alone it is ``scan_in[3]`` to ``u_data_mem0.wd_q[122]`` (scan input) at SS and TT. The worst on an
+SRAM input at SS and TT is ``u_est_mem0.wd_q[59]`` to ``wd_in[59]``, and the worst to an output from
+``u_combiner.part_lo[0][10]`` to ``scan_out[5]`` at every corner. Run 024, the earlier cut of the
+release, read 15.0 / 11.6 / 9.5 ps inside the block and 25.7 / 21.1 / 10.1 ps from an input alone
+at SS / TT / FF.
 
 Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps
 worse than the same block timed alone (sign-off command help, Closing). The block therefore leaves
 at least 6 ps of hold at every corner inside and at its ports. The routed ECO aims at 10 ps: 6 ps,
 plus the 2.5 ps by which run 016's repair estimate stood above sign-off on a repaired path, plus
 the 0.7 ps spread between rebuilds, rounded up. A second round of the routed ECO then buffers, at
-their pins, the endpoints that the first round's extraction reads under 10 ps (33 in run 024, after
+their pins, the endpoints that the first round's extraction reads under 10 ps (33 in run 024 and 43 in run 025, after
 one path had come out of the first round at 4.9 ps at FF). Run 024 leaves 9.5 ps at FF, 11.6 ps at
 TT and 15.0 ps at SS, in both modes. A chip whose own skew to this block is larger than that, or
 whose flat timing reads more than 3.5 ps worse at FF, must time hold flat through the block's
@@ -509,15 +514,15 @@ the flow uses is within two grid steps of any point.
      - holds every input of the cluster low
 
 That is 1,840 spare cells of 244.1 um2, 1.6 % of the 15,361 um2 of standard cells of the final
-database (run 024), and 92 tie cells. Over the core L (39,022 um2) the synthesized cells and SRAMs
+database (run 025), and 92 tie cells. Over the core L (39,022 um2) the synthesized cells and SRAMs
 fill 51.9 %; after placement the cells and SRAMs fill 55.6 % with the spares and 55.0 % without the
 spares and their ties (248 um2), and in the final database 57.4 % and 56.8 % (sign-off's cell
-area of 15,379.9 um2 in run 024, and the SRAMs' 7,022.4 um2). ``make check-spares`` found all
+area of 15,380.2 um2 in run 025, and the SRAMs' 7,022.4 um2). ``make check-spares`` found all
 1,932 spare and tie cells in place with their masters, tied and open, in the final database of run
-024. Every input is on the cluster's own tie net and every output is
+025. Every input is on the cluster's own tie net and every output is
 open. The cells are named ``spare_LL_CC_NN_cell`` after the grid line, the grid column and their
 place in the cluster (the tie is ``spare_LL_CC_tie``), so that a script finds the nearest cluster by
-name or by location. The picture below is run 024's final database, with the spares highlighted in
+name or by location. The picture below is run 025's final database, with the spares highlighted in
 green over the other cells.
 
 .. image:: ../runs/images/spare_cells.png

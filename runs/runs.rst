@@ -259,3 +259,14 @@ the macros.
      - 0 beyond stock rules on 97 windows; routing 0; LVS clean
      - 13,247 (synthesis), 15,380 final (sign-off)
      - 024-closing-signoff-run.rst
+   * - 025
+     - 1ddd09e (release 1.2), one commit, nothing continued
+     - ``make signoff`` from an empty build folder with the setup swaps after the routed ECO: SIGNOFF
+       OPEN (mutants only); the clock-tree stage's SRAM order found to change from process to process
+     - +8.3 extracted before the ECO, +7.9 after the routed ECO, +8.6 (sign-off, func SS)
+     - 0 before the ECO
+     - +8.3 ps FF, +13.1 TT, +16.6 SS (sign-off)
+     - 0
+     - 0 beyond stock rules on 97 windows; routing 0; LVS clean
+     - 13,247 (synthesis), 15,380 final (sign-off)
+     - 025-closing-signoff-run.rst

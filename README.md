@@ -9,19 +9,18 @@ AXI4-Stream output. APB on its own clock holds the configuration, counters and i
 
 ![Routed layout](runs/images/route_layout.png)
 
-Release 1.2 is commit 8f12e16. Its layout comes from run 024 (`runs/024-closing-signoff-run.rst`):
-one `make signoff` from an empty build folder at 0edfaba, on 8 threads, continued from the routed
-ECO's second round at a67a9b1, 0eaceb8 and 8f12e16, each time from the stage that had changed (the
-stages before that round read no file that changed). Its last part, from the routed ECO's second
-round through the views, the project's checks and the whole sign-off run, took 1 h 56 min at
-8f12e16. The sign-off run ended **SIGNOFF OPEN** with 29 checks passed and only the mutants row
-open, a tool row of `signoff/pending` for which `make mutant-replay` stands in (see Tools). So the
-release is not signed off, since only SIGNOFF PASS is; every other check passes or, for antenna,
-rebuilt views, levels and the figure record, has nothing to judge. The picture above is run 024's
-final database.
+Release 1.2 is commit 1ddd09e. Its layout comes from run 025 (`runs/025-closing-signoff-run.rst`):
+one `make signoff` from an empty build folder at 1ddd09e, on 8 threads, neither stopped nor
+continued, 5 h 08 min at a peak of 41.0 GB. The sign-off run ended **SIGNOFF OPEN** with 29 checks
+passed and only the mutants row open, a tool row of `signoff/pending` for which `make
+mutant-replay` stands in (see Tools). So the release is not signed off, since only SIGNOFF PASS is;
+every other check passes or, for antenna, rebuilt views, levels and the figure record, has nothing
+to judge. The picture above is run 025's final database.
 
-Release 1.2 was first cut at 45dcbb5 (runs 016 and 017) and then at 105b06e (run 021, SIGNOFF
-OPEN, mutants only). 8f12e16 adds, over 105b06e, trees for the read multiplexer's select nets in
+Release 1.2 was first cut at 45dcbb5 (runs 016 and 017), then at 105b06e (run 021) and at 8f12e16
+(run 024, continued at three commits), each SIGNOFF OPEN with mutants only. 1ddd09e adds to 8f12e16
+Vt swaps for the paths under 8 ps of setup after the routed ECO's second round (`flow/eco_setup.tcl`,
+stage `5_eco_setup`), and a stop on a slew miss in the routed ECO's rounds and in that stage. 8f12e16 added, over 105b06e, trees for the read multiplexer's select nets in
 placement (`RF_TREE_DEPTH` = 4; trial 022, `runs/022-select-decode-tree-trial.rst`), which make
 extracted setup before the ECO stages +6.9 ps (run 021: -11.0 ps); six router attempts after a
 DRT-1231 stop in the routed ECO, where run 021 had three; and a second round of the routed ECO
@@ -34,8 +33,8 @@ regular nets (`ECO_NEAR`, trial 023, stopped).
 
 ## Targets and results
 
-Figures are those of run 024's sign-off run at 8f12e16 (`runs/signoff.csv`,
-`runs/024-closing-signoff-run.rst`) and of the project's checks in the same `make signoff`. Power, IR drop and every path through an SRAM rest on the SRAMs'
+Figures are those of run 025's sign-off run at 1ddd09e (`runs/signoff.csv`,
+`runs/025-closing-signoff-run.rst`) and of the project's checks in the same `make signoff`. Power, IR drop and every path through an SRAM rest on the SRAMs'
 typical view and stated power, so they are estimates.
 
 | Target | Limit | Measured | Source |
@@ -44,20 +43,20 @@ typical view and stated power, so they are estimates.
 | Bench runs on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 gate-level runs | `bench`, `gatesim` |
 | RTL coverage, lines and branches | 90 % | 99.9 % of lines, 99.3 % of branches | `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open, a tool row), 17 of 20 in control | `mutants`, `make mutant-replay` |
-| Setup at SS, extracted | no negative slack | +4.2 ps (func), +582.3 ps (shift) | `slack` |
-| Hold, extracted | no negative slack; 6 ps at every corner for the top (integration notes) | +9.5 ps at FF, +11.6 ps at TT, +15.0 ps at SS in both modes, inside and at the ports (output hold +29.9 ps at FF), with 4,017 hold buffers of the routed ECO's repair (325 on SRAM inputs) and 33 of its second round | `slack`, `make hold-buffers` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 297.4 ps at SS, 278.7 ps at TT and 289.8 ps at FF against 320 ps | `electrical` |
-| Clock tree | skew and slew limits of the sign-off | 296 ps mean latency at the 266 core_clk port registers at SS, 27.4 ps port skew, 47.3 ps worst clock-pin slew at TT | `clocks` |
+| Setup at SS, extracted | no negative slack | +8.6 ps (func), +582.1 ps (shift) | `slack` |
+| Hold, extracted | no negative slack; 6 ps at every corner for the top (integration notes) | +8.3 ps at FF, +13.1 ps at TT, +16.6 ps at SS in both modes, inside and at the ports (output hold +30.5 ps at FF), with 4,011 hold buffers of the routed ECO's repair (322 on SRAM inputs) and 43 of its second round | `slack`, `make hold-buffers` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 300.0 ps at SS, 242.8 ps at TT and 253.8 ps at FF against 320 ps | `electrical` |
+| Clock tree | skew and slew limits of the sign-off | 297 ps mean latency at the 266 core_clk port registers at SS, 28.5 ps port skew, 47.3 ps worst clock-pin slew at TT | `clocks` |
 | Power on the workload | reported | 68.9 mW (estimate) | `power` |
 | Static IR drop | at most 3 % per rail | 1.05 % (7.4 mV), an estimate on the SRAMs' stated power | `ir` |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean (0 router violations, 579,200 um of wire) | `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean (0 router violations, 579,153 um of wire) | `drc`, `lvs`, `routing` |
 | Equivalence, synthesized to final netlist | proved | proved: 10,550 registers, 73 outputs, 706 SRAM inputs | `equiv` |
 | Final netlist against the RTL | proved | passes: 10,080 of 10,737 registers proved, the rest on 64 random runs of 20,000 cycles with no difference; the registers that synthesis moves across ROM reads are listed under `[[retimed]]` | `rtl` |
-| What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 230 cells added, 218 resized, none moved or removed, 691 nets rerouted | `frozen` |
+| What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 234 cells added, 228 resized, none moved or removed, 731 nets rerouted | `frozen` |
 | Spare cells | at least 1 % of the cell area, every quarter of the L | 1,840 cells and 92 ties, 244.1 um2 (1.6 %), 18 to 34 clusters a quarter | `make check-spares` |
 | Die area | at most 46,470 um2 (frozen outline) | 46,469 um2, 224.100 x 207.360 um | `goals` |
 | Signal routing layers | M1 to M7, supply on M8 and M9 | M2 to M7 for signals, M1 to M9 for supply | `routing` |
-| Register-file read, write and bypass paths | reported at SS and FF | worst setup +4.2 ps at SS (write port 1 into entry 13's clock-gate enable), worst hold +42.6 ps at FF | `make rf-paths` |
+| Register-file read, write and bypass paths | reported at SS and FF | worst setup +14.6 ps at SS, worst hold +43.3 ps at FF | `make rf-paths` |
 | SLVT share of cells | at most 25 % | 19.0 % | `make vt-share` |
 | Starting utilization over the L | 52 % | 51.9 %; 55.6 % after placement with the spares, 55.0 % without | `make check-floorplan`, integration notes (Spare cells) |
 | Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,128 (100,549 without buffers and ties) | `size` |
@@ -126,18 +125,22 @@ What is open:
 * The rtl check rests in part on random cycles: 657 of its 32,690 compare points in run 024 (651 in
   run 017), and
   `u_desc_in.dec[36]`, behind a listed register, never changed in them.
-* Setup at sign-off is +4.2 ps (run 021: +16.2 ps), under the 5 ps that the Vt swaps aim at. The
-  routed ECO's second round took the register file's write path into entry 13's clock-gate enable
-  from +8.5 to +4.2 ps: its detailed route rerouted that path's 37-load decode net, which the round
-  had not marked (runs/024, Routed ECO), and nothing repairs setup after the round. The spread seen
-  between rebuilds on other machines after the Vt swaps, 1.2 ps, is inside the margin left; a
-  rebuild of 8f12e16 was not run.
-* The routed ECO's stages report a pin over the slew limit in their log but do not stop on it; it is
-  left to sign-off's electrical check.
+* The routed ECO's router can rewire nets that a round did not mark (run 024 lost 4.3 ps of setup
+  so in its second round). From release 1.2 at 1ddd09e on, Vt swaps after the rounds bring every
+  path to 8 ps of setup where the hold guard allows: run 025 signs off at +8.6 ps. The spread
+  between runs 024 and 025 before the ECO stages was 1.4 ps of setup and 0.3 ps of hold
+  (Repeatability).
+* The routed ECO's rounds stop on a slew miss on their extracted result; that stop was not seen to
+  fail on a bad input. The setup stage's stop was (`test-eco-setup-slew`).
+* The routed ECO's router ended run 025's two rounds with 171 and 78 markers of its own (127 of the
+  first on the clock tree's non-default spacing, the rest shorts and spacing on M2 and M3 at new
+  hold-buffer nets), which the stage does not judge; sign-off's routing check found 0 violations and
+  0 shorts, and DRC and LVS passed (runs/025).
 * The routed ECO's router stops in its third iteration on DRT-1231 at a scan-enable pin that the ECO
   did not touch, in every attempt of runs 016 and 017 and in two of run 021's three attempts (a
   different pin in each), and each retry costs another whole-die route: run 021's routed ECO took
-  1 h 47 min at a peak of 39.2 GB, and its third and last allowed attempt passed. Run 024's four
+  1 h 47 min at a peak of 39.2 GB, and its third and last allowed attempt passed. Run 025's two rounds each
+  stopped once so and passed on the second attempt (runs/025). Run 024's four
   router runs (two rounds, the second run three times) each passed in one attempt (34 to 51 minutes
   of router, about 40 GB), still over the whole die, and the router rewires nets that the stage did
   not mark: about 205 in the first round and 100 in the second, 37 of them clock-tree nets, one of
@@ -153,8 +156,11 @@ What is open:
   019's final database, with 3 um gcells it finds two corner-spacing markers that sign-off's DRC
   also found and that sign-off's routing check does not, and 11 markers in one 20 um region of the
   detailed route before any ECO. Whether those 11 are real was not settled.
-* The detailed route does not repeat between machines of the same kind (see Repeatability).
-* DRC covers the windows that the tool draws, not the whole die. On release 1.2's GDS (run 024) a
+* The flow did not repeat exactly up to 1ddd09e, on one machine either: the clock-tree stage's SRAM
+  order followed memory addresses. Fixed at d0a0307; that the flow now repeats to the end is not
+  shown (see Repeatability).
+* DRC covers the windows that the tool draws, not the whole die; no second draw was run on run
+  025's GDS. On run 024's GDS a
   second draw (`signoff run --only drc --seed 2`, 97 windows, 715 s on 6 cores) also found no marker
   beyond the stock rules; the two draws share 29 windows, so 165 of the die's 483 windows were
   checked (`scripts/drc_window_overlap.py`, a study). A second draw on run 021's GDS (949 s) had
@@ -223,33 +229,28 @@ against the unmutated design in every cycle of the bench.
 Every stage runs at `FLOW_THREADS` (8 by default), and no script reads the clock, the host or the
 number of cores. The scan-shift check draws its bits from a fixed seed.
 
-On one machine the build repeats exactly at a fixed thread count. In run 015 a second detailed
-route of the same global-route database gave the same first iteration, 35,612 violations at the
-end and the same count at every 10 % step, and the closing run's synthesis, placement, spare list,
-scan chains, clock-tree and global-route reports were identical to those of trial 2, which ran the
-same scripts an hour earlier. Its routed ECO, run three times on the same database in two sessions,
-gave the same 6 hold buffers and 12 nets each time, and each first detailed route met the same 137
-markers in its first two iterations and stopped on the same pin in the third.
+The flow does not repeat exactly up to the commit of release 1.2's closing run (1ddd09e), on one
+machine or across machines. Run 025 rebuilt run 024's stages on the same machine at the same thread
+count: synthesis, floorplan, placement and scan came out byte-identical, and the clock-tree and
+global-route reports were identical line by line, but the clock-tree database was not, and the
+detailed route then differed (36,372 violations after the router's first iteration against 36,517;
+extracted setup before the ECO +8.3 ps against +6.9 ps, hold at FF -9.4 ps against -9.2 ps). The
+clock-tree stage hung the SRAMs' clock buffers on the tree in the order of a Tcl array keyed by
+odb object handles, which hold memory addresses, so the order changed with each process (the two
+runs' logs give two orders), and with it the buffers' database order and two tree nets' pin order,
+to which the detailed router is sensitive. That array has been in the stage since it was written,
+so the spread seen between builds on different machines (runs 014, 019 and 021: 35,612 to 36,297
+violations after the first iteration, extracted setup before the ECO -41.8 against -47.4 ps, and
+after the Vt swaps 1.2 ps less setup and 0.7 ps less hold at FF) has this cause at least in part;
+this README had put it down to the router on the host. Nothing else in the stages reads the clock,
+the host or the process.
 
-Across machines the flow repeats through global route. Run 019, on a new machine, gave the same
-synthesis as run 016 (110,134 cells, 13,247.1 um2) and the same placement, clock-tree and
-global-route figures as the trial of run 018 on the old machine (+16.9 ps after placement; 116,265
-cells, +6.1 ps and hold -4.0 ps at FF at global route). Its routed ECO's repair gave the same 176
-buffers and 349 nets in each of its four attempts. Run 021, on another new machine, again gave run
-019's figures through global route (116,265 cells, +6.1 ps, hold -4.0 ps at FF). Run 024, with the
-select-net trees, repeated trial 022's figures on the same machine through global route (114,693
-cells and +5.8 ps after the tree, 116,204 cells and +4.5 ps at global route).
-
-Between machines of the same kind the detailed route does not repeat. Three builds of run 014's
-commit matched through global route (114,325 cells, setup -1.6 ps, hold +0.9 ps at FF), and the
-router's first iteration then left 35,751, 35,628 and 35,612 violations. One of them read extracted
-setup before the ECO of -41.8 ps against run 014's -47.4 ps, and after the Vt swaps 1.2 ps less
-setup and 0.7 ps less hold at FF. Runs 019 and 021, from the same global route on two machines,
-left 36,297 and 35,561 violations after the router's first iteration, and read -11.5 and -11.0 ps of
-extracted setup before the ECO. The flow gives the router the same inputs and thread count
-everywhere, so the difference arises inside the router on the host. A figure of one run is
-therefore not exact for a rebuild elsewhere, and closure keeps margin: the Vt swaps aim at 5 ps of
-setup and 8 ps of hold, and the routed ECO at 10 ps of hold, where sign-off needs 0 ps and the
-integration notes 6 ps.
+Commit d0a0307 keeps the SRAMs in the database's order. Two clock-tree runs from one scan database
+then gave byte-identical databases, and so did the two global routes after them (trial t27, 4
+threads, runs/025). In run 015, two detailed routes of one global-route database gave the same
+iterations. A whole build of d0a0307, or two on different machines, was not run, so it is not
+shown that the flow now repeats to the end. Closure therefore keeps margin against the spread seen:
+the Vt swaps aim at 5 ps of setup and 8 ps of hold, the routed ECO at 10 ps of hold, and the setup
+swaps after it at 8 ps of setup, where sign-off needs 0 ps and the integration notes 6 ps of hold.
 
 `build/` holds every result. A fresh checkout rebuilds all of them from the committed files.
