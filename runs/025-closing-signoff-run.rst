@@ -255,8 +255,11 @@ What was not checked or not met
   end to end, and its figures will differ from this run's.
 * The rounds' own slew stop (``flow/eco_route.tcl``) was not seen to fail on a bad input; the setup
   stage's was.
-* Mutants stay a tool row (23 of 30). DRC ran on the 97 windows of the tool's draw only; no second
-  draw was run on this GDS.
+* Mutants stay a tool row (23 of 30). DRC covers the tool's draws only: a second draw on this
+  GDS after the run (``signoff run --only drc --seed 2 -j 6`` in the run's clone, its own output
+  folder: PASS, 97 windows, 0 markers beyond the stock rules, 44,610 stock markers in 19 rules,
+  637 s, 4.5 GB) shares 28 windows with the run's (``scripts/drc_window_overlap.py``), so 166 of
+  483 windows were checked and 317 were not.
 * Integration notes: Clock insertion, Hold margin and Spare cells were updated to this run; Port
   timing, Scan, Abstract, Power and Register-file paths still give run 024's figures.
 

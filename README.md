@@ -159,8 +159,9 @@ What is open:
 * The flow did not repeat exactly up to 1ddd09e, on one machine either: the clock-tree stage's SRAM
   order followed memory addresses. Fixed at d0a0307; that the flow now repeats to the end is not
   shown (see Repeatability).
-* DRC covers the windows that the tool draws, not the whole die; no second draw was run on run
-  025's GDS. On run 024's GDS a
+* DRC covers the windows that the tool draws, not the whole die. On run 025's GDS a second draw
+  (`--seed 2`, 637 s) also found no marker beyond the stock rules and shares 28 windows with the
+  run's, so 166 of 483 windows were checked (runs/025). On run 024's GDS a
   second draw (`signoff run --only drc --seed 2`, 97 windows, 715 s on 6 cores) also found no marker
   beyond the stock rules; the two draws share 29 windows, so 165 of the die's 483 windows were
   checked (`scripts/drc_window_overlap.py`, a study). A second draw on run 021's GDS (949 s) had
