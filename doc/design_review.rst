@@ -36,8 +36,8 @@ added DR-13 onward.
        number of configuration writes leaves the core and the registers on different values.
      - High
      - Configuration by four-phase request and acknowledge with a fresh transfer after a core reset.
-       Events as Gray-coded counts. Each side's reset state crosses as a level, and the receiver takes a
-       new reference without counting while the sender is in reset and for two cycles after.
+       Events as Gray-coded counts. The core's reset state crosses as a level, and the APB side takes
+       a new reference without counting while the core is in reset and for two cycles after.
      - Bench runs ``test=apb_reset``, ``test=core_reset`` and ``test=regs``, each reset alone after odd
        and even numbers of writes and events
      - Passes
@@ -191,7 +191,7 @@ added DR-13 onward.
      - High
      - None needed. The core asks for the snapshot while still in reset, and ``desc_tready`` stays low
        until it is in the shadow. The interface specification adds that this wait has no time-out
-       while the APB side is in reset or ``apb_clk`` is stopped.
+       while the APB side is in reset.
      - Bench run ``test=core_reset``, one reset of the minimum width of four ``apb_clk`` cycles with a
        descriptor shown at the release, and ``make unit-front`` (``desc_tready`` against
        ``cfg_valid``)

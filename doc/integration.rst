@@ -25,7 +25,8 @@ Clocks
 ======
 
 * ``core_clk`` runs at 1.125 GHz (888 ps) and ``apb_clk`` at 250 MHz. The two are asynchronous and may
-  have any phase and ratio. In scan shift both run at 100 MHz.
+  have any phase. Their ratio must stay within the range that the interface specification gives
+  (Clocks and resets). In scan shift both run at 100 MHz.
 * ``core_clk`` enters on the south edge under the spine at x 56.36, and ``apb_clk`` at x 185.39
   among the APB pins. The buffers that each clock port drives are placed next to its pin, so that
   the port sees a short net.
@@ -287,8 +288,10 @@ never gets its final beat. The chip must therefore:
 * resend any allocation that is still wanted
 
 After a core reset ``desc_tready`` stays low until the block has fetched its configuration from the APB
-side again. That needs ``apb_clk`` running and the APB side out of reset. Bench run ``test=core_reset``
-covers a reset that cuts an allocation's output, with a sink that drops its open allocation.
+side again. That needs ``apb_clk`` running and the APB side out of reset. ``apb_clk`` must also keep
+running until 9 ``core_clk`` cycles plus 5 ``apb_clk`` cycles after ``core_rst_n`` rises, or the first
+final beats after the reset can go uncounted. Bench run ``test=core_reset`` covers a reset that cuts
+an allocation's output, with a sink that drops its open allocation.
 
 Configuration timing
 ====================

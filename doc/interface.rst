@@ -166,9 +166,9 @@ output (data held stable while ``sym_tvalid`` is high and ``sym_tready`` is low)
 Clocks and resets
 =================
 
-``core_clk`` runs at 888 ps and ``apb_clk`` at 4 ns. The two are asynchronous, and the crossings make
-no assumption about their ratio. In scan shift both run at 10 ns with ``scan_en`` and ``scan_mode``
-high.
+``core_clk`` runs at 888 ps and ``apb_clk`` at 4 ns. The two are asynchronous. The crossings need an
+``apb_clk`` period of 3 to 8 ``core_clk`` periods (4.5 at the rated clocks). In scan shift both run at
+10 ns with ``scan_en`` and ``scan_mode`` high.
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain.
 The domain leaves reset at the second rising edge of its clock after the port reset rises, or at the
@@ -179,6 +179,10 @@ it and the other domain sees it.
 The handshake outputs ``desc_tready``, ``re_tready``, ``sym_tvalid`` and ``apb_pready`` are registered
 and then gated by their domain's synchronized reset. They fall as soon as the port reset falls, even
 with the clock stopped, and no port completes a transfer while the logic behind it is in reset.
+
+Outside the four cycles of a reset and the time after a core reset given under Core reset alone,
+either clock may stop and restart. A bound then grows by the time that a clock was stopped, and the
+counters stay exact while fewer than 65,536 final beats fall into one stop of ``apb_clk``.
 
 Descriptor
 ==========
@@ -380,8 +384,7 @@ Beats are numbered from 1 within an allocation, and D = M x (number of DMRS symb
    * - Late ``re_tlast`` (beat L x M has ``re_tlast`` = 0)
      - The allocation is processed from its first L x M beats. Later beats are taken and dropped up to
        and including ``re_tlast``.
-     - The symbols of every data symbol, then one error beat, code 3, sent only after ``re_tlast`` has
-       been taken
+     - The symbols of every data symbol, then one error beat, code 3
 
 An illegal descriptor gives code 1 wherever its ``re_tlast`` falls.
 
@@ -391,7 +394,7 @@ Symbol stream
 For every processed data symbol, in time order, the block sends Q = M / c symbol beats in natural order,
 where c is 1 in format 3 and the cover length in format 4. Then it sends one final beat with
 ``sym_tlast`` = 1. Every accepted descriptor gives exactly one final beat, and final beats leave in
-descriptor order.
+descriptor order. A final beat leaves only after its allocation's ``re_tlast`` has been taken.
 
 .. list-table::
    :header-rows: 1
@@ -504,9 +507,12 @@ cycle may follow at once.
 
 ``cfg_busy`` reads 1 from the completion of a write to ``CFG`` or ``NOISE_FLOOR`` until the core has
 acknowledged a snapshot that holds the written value. It also reads 1 while the snapshot that follows a
-reset of either domain is on its way. While it reads 0 the core holds the registers' values.
-``core_in_reset`` reads 1 while the core is in reset, through a two-flop synchronizer, so it may rise
-and fall up to three ``apb_clk`` cycles late.
+core reset is on its way. While it reads 0 the core holds the registers' values, except after an APB
+reset, until the next write to ``CFG`` or ``NOISE_FLOOR``.
+
+``core_in_reset`` reads 1 while the core is in reset. It rises at most one ``core_clk`` cycle plus three
+``apb_clk`` cycles after ``core_rst_n`` falls, and falls at most nine ``core_clk`` cycles plus three
+``apb_clk`` cycles after ``core_rst_n`` rises.
 
 Configuration
 =============
@@ -534,8 +540,9 @@ through synchronizers. The APB side adds the difference since its last sample to
 beat counts in both registers and sets both bits.
 
 A final beat shows in the counters and ``IRQ_STATUS`` at most 5 ``apb_clk`` cycles after the
-``core_clk`` edge that accepted it. ``irq`` is the registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
-and follows them one ``apb_clk`` cycle later. Status bits are set whether or not they are enabled.
+``core_clk`` edge that accepted it. ``irq`` is the registered OR of the ``IRQ_STATUS`` bits whose
+``IRQ_ENABLE`` bits are set, and follows them one ``apb_clk`` cycle later. Status bits are set whether
+or not they are enabled.
 
 Reset of one domain
 ===================
@@ -550,7 +557,9 @@ Core reset alone
   which are never used again.
 * The APB side keeps its registers, counters, ``IRQ_STATUS`` and ``irq``. ``core_in_reset`` reads 1.
   The APB side takes a new count reference without counting while the core is in reset and for two
-  ``apb_clk`` cycles after, so the core's counts returning to 0 are never counted.
+  ``apb_clk`` cycles after, so the core's counts returning to 0 are never counted. ``apb_clk`` must
+  keep running until 9 ``core_clk`` cycles plus 5 ``apb_clk`` cycles after ``core_rst_n`` rises,
+  because a count that reaches the APB side within this window is taken into the new reference.
 * The core asks for a fresh snapshot while it is in reset, and the APB side answers with the registers'
   current values. A transfer that was already in flight completes first, and a write still waiting
   follows it. ``cfg_busy`` reads 1 until the registers' current values have reached the core.
@@ -558,8 +567,7 @@ Core reset alone
   rises only after the core has taken its first snapshot, at most 6 ``apb_clk`` cycles plus 10
   ``core_clk`` cycles after the core leaves reset, provided the APB side is out of reset. So an
   allocation never binds the core's reset values in place of the registers'. While the APB side is
-  in reset or ``apb_clk`` is stopped, ``desc_tready`` stays low for as long as that lasts. There is
-  no time-out.
+  in reset, ``desc_tready`` stays low for as long as that lasts. There is no time-out.
 * A descriptor presented in the first cycle after ``core_rst_n`` rises waits until ``desc_tready``
   rises and is then taken normally. An RE beat presented then waits for its descriptor.
 
@@ -578,9 +586,9 @@ APB reset alone
 * When ``apb_rst_n`` falls, ``apb_pready`` falls at once. ``irq`` falls at the first ``apb_clk`` edge
   in reset.
 * Every register returns to its reset value, including both counters and ``IRQ_STATUS``.
-* The core is not disturbed. Allocations go on and bind the shadow value they find. Final beats whose
-  count reaches the APB side while it is in reset are not counted, and counting resumes when it
-  leaves reset.
+* The core is not disturbed. Allocations go on and bind the shadow value they find. After an APB
+  reset, the counters count every final beat accepted after the APB side leaves reset, may count one
+  accepted up to one ``core_clk`` cycle plus 5 ``apb_clk`` cycles before, and count no earlier one.
 * The APB side leaves reset at the second ``apb_clk`` edge after ``apb_rst_n`` rises. It sends no
   snapshot on its own account, so the core keeps the configuration it last took while ``CFG`` and
   ``NOISE_FLOOR`` read their reset values. The next write to either register sends both fields, and
@@ -622,7 +630,7 @@ Where requests meet
      - It may be left uncounted. Every earlier final beat is counted.
    * - Descriptor offered while two accepted descriptors wait for their RE intake
      - ``desc_tready`` is low and the descriptor waits. The queue holds two descriptors whose RE intake
-       has not begun, and an entry frees when the intake of its allocation begins.
+       has not begun, and an entry frees once the first RE beat of its allocation has been accepted.
    * - RE beat offered with no accepted descriptor waiting
      - ``re_tready`` is low and the beat waits.
    * - Descriptor and the first beat of its allocation offered in the same cycle
@@ -638,3 +646,4 @@ Where requests meet
        under APB reset alone.
    * - Core reset while the APB side is in reset
      - The core waits with ``desc_tready`` low until the APB side leaves reset and sends its snapshot.
+       ``cfg_busy`` reads 1 until the core has taken it.

@@ -317,8 +317,11 @@ asynchronously.
 
 The core has a second synchronizer, ``u_port_reset_sync``, for the gates of ``desc_tready``,
 ``re_tready`` and ``sym_tvalid`` and nothing else. The gates then do not sit at the end of the core
-reset tree, which drives about 10,000 loads (runs/002). Both core synchronizers release on the same
-edge. The six flops of the three synchronizers are the only ones with an asynchronous reset.
+reset tree, which drives about 10,000 loads (runs/002). The two core synchronizers take the same port
+reset and normally release on the same edge, but under metastability they can release one edge apart.
+This is harmless, because the ready registers of ``desc_in`` and ``re_in`` reset to 0 and
+``desc_tready`` also waits for the snapshot. The six flops of the three synchronizers are the only
+ones with an asynchronous reset.
 
 Clock gating
 ------------
@@ -370,20 +373,20 @@ Crossings
      - core
      - apb
      - Gray code, every bit through ``sync_2ff``
-   * - Reset state of each side
-     - both
-     - other
+   * - Core reset state
+     - core
+     - apb
      - Level through ``sync_2ff``
 
 Every crossing path is constrained to at most one ``core_clk`` period of delay. Consecutive changes of
 a Gray count are at least one core period apart, so with that bound at most one bit is in flight at any
 sampling edge and every sample is a value the count really held. The same bound lets the held snapshot
-settle before its request is seen. The receiving side ignores the other side's counts and handshake
-while it sees that side in reset and for two cycles after, and then takes a new reference. A core
-reset clears every bit of a count at the same edge as it lowers the core's reset level, and the bits
-and the level cross separately, so an APB edge can take a torn count, larger than the last one, an
-edge before it sees the level. The APB side therefore uses each count one cycle after its
-synchronizer, when the level has already raised quiet. The core holds its reset level low for six
+settle before its request is seen. The APB side ignores the core's counts while it sees the core in
+reset and for two ``apb_clk`` cycles after, and then takes a new reference. A core reset clears every
+bit of a count at the same edge as it lowers the core's reset level, and the bits and the level cross
+separately, so an APB edge can take a torn count, larger than the last one, an edge before it sees
+the level. The APB side therefore uses each count one cycle after its synchronizer, when the level has
+already raised quiet. The core holds its reset level low for six
 cycles after its reset ends, so that even a core reset shorter than an ``apb_clk`` period is seen.
 An APB reset alone sends no snapshot to the core, which keeps the configuration it last took.
 
