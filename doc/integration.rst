@@ -695,13 +695,15 @@ describe the same netlist.
      - The kit's extraction rules, on the same database as ``pucch_rx.v``
    * - ``pucch_rx_SS.lib``, ``pucch_rx_TT.lib``, ``pucch_rx_FF.lib``
      - SS, TT and FF, ``func`` mode
-     - One timing-model session a corner, on the extracted final database
+     - One timing-model session a corner, on the final database with its extracted parasitics read
+       back
      - The kit's cells at that corner and the SRAMs' typical view, which serves every corner. The
-       inputs' driving cell is left out of the arcs.
+       inputs' driving cell, the clock uncertainty and the derates are left out of the arcs, so the
+       chip applies its own, with the model derated as a cell.
    * - ``pucch_rx_func.sdc``, ``pucch_rx_shift.sdc``
      - ``func`` and ``shift``
-     - One session a mode, which reads the project's SDC on the extracted final database at TT and
-       writes it back with ``write_sdc``
+     - One session a mode, which reads the project's SDC at TT on the final database with its
+       extracted parasitics read back, and writes it out with ``write_sdc``
      - The netlist. The port budgets refer to the clock pin of a register inside the block, so the
        SDCs apply to ``pucch_rx.v`` with its SPEF and not to the Liberty models.
 
@@ -719,7 +721,18 @@ the netlist and fails on any warning, which includes every name that matches not
 on any line of an SDC that is not a constraint or that names a file. It fails when an obstruction or
 pin shape of the abstract overlaps the notch on any layer. The notch for this comparison is read from
 the floorplan report (build/flow/2_floorplan.rpt), not from the abstract. KLayout then reads the GDS
-and checks its top cell against the abstract's outline. ``make test-check-views`` shows the check
+and checks its top cell against the abstract's outline.
+
+Each corner's model is then timed alone in OpenSTA inside a wrapper, and the routed block is timed
+at the same corner from the final database with a fresh extraction. Both sides take input delay 0
+on ``re_tdata``, output delay 0 on ``sym_tvalid``, a propagated ``core_clk`` with no uncertainty, no
+derate and no input slew, and the SDC's 12 fF load on ``sym_tvalid``. The check fails when the
+model's slack differs from the block's by more than 2 ps on the clock-to-output arc of
+``sym_tvalid`` or on the worst setup or hold arc of ``re_tdata``. Interpolation in the model's load
+tables alone takes up to 1 ps off the clock-to-output arc.
+
+``make test-check-views`` shows the check
 failing on a missing SDC and on a truncated Liberty, abstract, SPEF and GDS. It also fails on a
-netlist cell that the kit lacks, a port name that matches nothing, an SDC that sources a file and an
-abstract whose M9 obstruction is widened over the notch.
+netlist cell that the kit lacks, a port name that matches nothing, an SDC that sources a file, an
+abstract whose M9 obstruction is widened over the notch, an SS model written without the extracted
+parasitics and an arc comparison without its reference.

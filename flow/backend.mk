@@ -7,7 +7,7 @@ CORNERS = SS TT FF
 MODES = func shift
 
 .PHONY: scan cts grt route finish views eco backend-checks scan-sim reset-xcheck vt-share rf-paths hold-buffers test-backend-checks \
-  check-views test-check-views test-eco-route-check test-eco-setup-slew
+  check-views view-arcs test-check-views test-eco-route-check test-eco-setup-slew
 
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -182,7 +182,24 @@ check-views:
 	CHECK_VIEWS=$(CHECK_VIEWS) $(OPENROAD) -log $(CHECKS)/check_views.log scripts/check_views.tcl || status=1; \
 	klayout -b -r scripts/check_gds_view.py -rd gds=$(CHECK_VIEWS)/$(DESIGN).gds -rd lef=$(CHECK_VIEWS)/$(DESIGN).lef \
 	  -rd design=$(DESIGN) -rd macros=$(SRAMS) || status=1; \
+	for corner in $(CORNERS); do \
+	  $(MAKE) --no-print-directory view-arcs CORNER=$$corner ARC_MODEL=$(CHECK_VIEWS)/$(DESIGN)_$$corner.lib || status=1; \
+	done; \
 	exit $$status
+
+# Each model's arcs against the routed block timed with its extracted parasitics at that corner.
+# The reference is timed afresh, so that it never comes from a view under test. Interpolation in
+# the model's load tables alone takes up to 1 ps off a clock-to-output arc.
+ARCS = $(CHECKS)/view_arcs
+ARC_TOLERANCE = 2.0
+STA = sta -no_init -exit
+view-arcs:
+	mkdir -p $(ARCS)
+	rm -f $(ARCS)/$(CORNER).txt
+	ARC_SIDE=block ARC_REFERENCE=$(ARCS)/$(CORNER).txt $(OPENROAD) -log $(ARCS)/block_$(CORNER).log scripts/view_arcs.tcl
+	ARC_SIDE=model ARC_REFERENCE=$(ARCS)/$(CORNER).txt ARC_MODEL=$(ARC_MODEL) ARC_TOLERANCE=$(ARC_TOLERANCE) \
+	  $(STA) scripts/view_arcs.tcl > $(ARCS)/model_$(CORNER).log 2>&1 || { tail -5 $(ARCS)/model_$(CORNER).log; exit 1; }
+	grep -E "^(PASS|FAIL) arc/" $(ARCS)/model_$(CORNER).log
 
 # The read-back must fail on every view that is missing, truncated or inconsistent: a missing SDC,
 # a truncated Liberty, abstract and SPEF, a netlist with a cell that the kit does not have, a
@@ -225,4 +242,11 @@ test-check-views:
 	! klayout -b -r scripts/check_gds_view.py -rd gds=$(BAD_VIEWS)/gds/$(DESIGN).gds -rd lef=$(VIEWS)/$(DESIGN).lef \
 	  -rd design=$(DESIGN) -rd macros=$(SRAMS) > $(BAD_VIEWS)/gds.log
 	grep "FAIL gds/" $(BAD_VIEWS)/gds.log
+	mkdir -p $(BAD_VIEWS)/arcs
+	FAULT_VIEWS=$(BAD_VIEWS)/arcs $(OPENROAD) -log $(BAD_VIEWS)/arcs_plant.log tests/faults/model_without_parasitics.tcl
+	! $(MAKE) --no-print-directory view-arcs CORNER=SS ARC_MODEL=$(BAD_VIEWS)/arcs/$(DESIGN)_SS.lib ARCS=$(BAD_VIEWS)/arcs \
+	  > $(BAD_VIEWS)/arcs.log 2>&1
+	grep "FAIL arc/SS/" $(BAD_VIEWS)/arcs.log
+	! ARC_SIDE=model ARC_REFERENCE=$(BAD_VIEWS)/arcs/none.txt ARC_MODEL=$(VIEWS)/$(DESIGN)_SS.lib ARC_TOLERANCE=$(ARC_TOLERANCE) \
+	  CORNER=SS $(STA) scripts/view_arcs.tcl > $(BAD_VIEWS)/arcs_no_reference.log 2>&1
 	@echo "test-check-views: the read-back failed on every bad view"

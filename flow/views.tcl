@@ -15,7 +15,14 @@ foreach lib [concat [cell_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $out/6_final.odb
+
+# PARASITICS
+# The timer sees none of the extraction until its SPEF is read back. The kit has one RC set, so
+# the extraction serves every corner.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set spef [expr {$view eq "abstract" ? "$views/$design.spef" : "$out/views_$view.spef"}]
+write_spef $spef
+read_spef $spef
 
 set ::clock_tree_built 1
 if {$view eq "abstract"} {
@@ -88,12 +95,12 @@ if {$view eq "abstract"} {
   }
 
   write_verilog -remove_cells {TAPCELL* FILLER*} $views/$design.v
-  write_spef $views/$design.spef
   file copy -force $out/6_final.gds $views/$design.gds
 } elseif {$view in {func shift}} {
   # The project's SDC sources a helper of the sign-off installation, which picks each port budget's
-  # reference pin from the extracted clock arrivals. write_sdc resolves it into plain commands, so
-  # the hand-off SDC needs nothing outside the view folder. It keeps the driving cell.
+  # reference pin from the extracted clock arrivals, so the SPEF comes first. write_sdc resolves it
+  # into plain commands, so the hand-off SDC needs nothing outside the view folder. It keeps the
+  # driving cell.
   read_sdc $::env([string toupper $view]_SDC)
   write_sdc -no_timestamp $views/${design}_$view.sdc
 } else {
@@ -109,6 +116,13 @@ if {$view eq "abstract"} {
   close $source
   close $constraints
   read_sdc $views/constraints_$view.sdc
+
+  # Loads set after the SPEF are timed without it until the SPEF is read again
+  read_spef $spef
   write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
   file delete $views/constraints_$view.sdc
+}
+
+if {$view ne "abstract"} {
+  file delete $spef
 }

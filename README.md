@@ -202,7 +202,7 @@ reason:
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD, Verilator 5, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7 platform of
+OpenROAD with OpenSTA (`sta`), Verilator 5, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Only `signoff` says SIGNOFF PASS, and only that counts as
 signed off. One item of it cannot serve this design: the mutant check's proofs stop at fixed
 CPU limits of 20 s and 46 s that `patience` does not raise, so seven survivors stay undecided. That
@@ -220,7 +220,7 @@ against the unmutated design in every cycle of the bench.
 | `make unit-front`, `make unit-back`, `make unit-xform`, `make unit-yosys` | unit benches, also on the RTL as Yosys reads it |
 | `make synth floorplan place` | the flow through placement, checkpoints in `build/flow/` |
 | `make grt`, `make route`, `make eco`, `make finish`, `make views` | scan stitching, clock tree, global and detailed routing, the ECO stages on the routed database (Vt swaps, then sizing and buffers with an incremental route for what the swaps leave, then a second round of the same on its extracted result, which first buffers at their pins the endpoints still under its 10 ps hold target, then Vt swaps for the paths under 8 ps of setup on that round's extracted result, with no cell or wire moved; `ECO_ROUTE=held` routes the changed nets against every other net held instead, see runs/019), fill and GDS, the hand-off views in `build/flow/views/` (GDS, abstract, netlist, SPEF, Liberty at SS, TT and FF, and an SDC for each mode) |
-| `make check-views` | reads every hand-off view back in a fresh OpenROAD session, and the GDS in KLayout, and fails if an obstruction or pin of the abstract covers the notch |
+| `make check-views` | reads every hand-off view back in a fresh OpenROAD session, and the GDS in KLayout, and fails if an obstruction or pin of the abstract covers the notch; times each corner's model in OpenSTA against the routed block with its extracted parasitics and fails if an arc is more than 2 ps off (integration notes, Hand-off views) |
 | `make check-spares` | holds the final database (or `SPARE_DB`) to the spare cells that placement listed: in place, tied, open, at least 1 % of the cell area, out of the notch and halos, in every quarter |
 | `make mutant-replay` | the own check that stands in for the mutant proofs: each survivor patched into a copy of the RTL, the twelve bench runs compared with the unmutated design on every output and SRAM request in every cycle; `make test-mutant-replay` shows it failing on a caught mutant and on broken inputs |
 | `make signoff` | every stage to GDS and the hand-off views, the project's own checks on the routed design (spare cells, mutant replay, scan shift, four-state reset, SLVT share, register-file paths, hold-buffer count, view read-back), each first seen to fail on a bad input, then the whole sign-off run |
