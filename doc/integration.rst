@@ -10,12 +10,8 @@ its symbols east to the demapper past the notch, and takes APB, scan, clocks and
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
 and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-The sections Clock insertion, Hold margin and Spare cells give the figures of release 1.2: run 025's
-one ``make signoff`` from an empty build folder at the release's commit 1ddd09e (runs/025). The
-sections Port timing, Scan (chain lengths and shift), Abstract, Power (power and IR drop) and
-Register-file paths still give the figures of run 024 (runs/024), the earlier cut of release 1.2 at
-8f12e16, and were not regenerated from run 025; run 025's sign-off figures for power, IR drop,
-output timing and scan shift are in runs/025. The tables of Clock insertion, Port timing, Abstract
+Every figure that rests on the layout is that of release 1.3: run 026's ``make signoff`` at
+bef7a07 (runs/026). The tables of Clock insertion, Port timing, Abstract
 and Register-file paths come from ``scripts/integration_figures.py`` on a run's build folder, which
 reads sign-off's report, the views, the register-file table of ``make rf-paths`` and the logs of
 ``scripts/port_slack.tcl``. No other section gives a figure that
@@ -50,23 +46,23 @@ balance the neighbours' clocks to the arrival in the table at each corner.
      - TT
      - FF
    * - Mean ``core_clk`` arrival at the 266 port registers (ps)
-     - 296.6
-     - 231.4
-     - 197.3
+     - 296.9
+     - 231.8
+     - 197.7
    * - Largest distance from that mean (ps), at most 44.4
-     - 28.5
-     - 26.0
+     - 28.1
+     - 25.9
      - 25.2
    * - Mean ``apb_clk`` arrival at the 68 port registers (ps)
      - 78.3
-     - 59.9
+     - 60.0
      - 50.3
    * - Largest distance from that mean (ps), at most 200
      - 1.2
      - 1.4
      - 1.6
 
-The figures are sign-off's clocks items of run 025 in the functional mode. The limit on the distance
+The figures are sign-off's clocks items of run 026 in the functional mode. The limit on the distance
 from the mean is the sign-off's, 5 % of each clock's period. The worst clock-pin slew at TT is
 47.3 ps against 60 ps, over 10,550 clock pins.
 
@@ -87,9 +83,9 @@ wires, gives 146 ps for the earliest SRAM clock pin and 386 ps for the latest re
 edge. The write-enable, address and data registers of a wrapper sit behind its input clock gate on a
 branch of their own, so the advance over them can be much smaller. At FF the data register of
 ``u_est_mem1`` is clocked 3.5 ps before its SRAM, on the path with the worst SRAM input hold, so
-hold buffers cover all of the input hold there (run 014). The final netlist of release 1.2 (run 024)
-holds 4,017 hold buffers of the routed ECO's repair, of which 325 drive SRAM inputs, and 33 of its
-second round, of which 16 drive SRAM inputs.
+hold buffers cover all of the input hold there (run 014). The final netlist of release 1.3 (run 026)
+holds 4,005 hold buffers of the routed ECO's repair, of which 322 drive SRAM inputs, and 60 of its
+second round.
 
 Nothing of this reaches the ports, since every SRAM path starts and ends inside the block. A chip that
 replaces the kit's SRAM models with its own must check the SRAM input hold again, because the advance
@@ -143,11 +139,11 @@ which before the tree gives the plain ``-clock`` option and after it adds a ``-r
 register whose clock arrival lies nearest the mean, at each corner. The flow reads the SDC again once
 the tree is built, so the repair after the tree and every later stage see budgets against the tree.
 The helper picks each reference pin from the arrivals at the time the SDC is read, and the stages
-from the detailed route on (release 1.2) read the SDC before the extracted parasitics, so their
-reference pins can differ from sign-off's: on run 021's final database at FF, reading the SDC first
-moved the worst input hold of the RE and descriptor inputs by 6 ps (4.5 and 6.3 ps against 10.5 and
-12.4 ps), mostly on the pessimistic side. Sign-off's own figures, and those below, are not
-affected. The hand-off SDCs hold the reference pins by name (see Hand-off views). Every input and output
+from the detailed route on read the SDC before the extracted parasitics, so their reference pins
+can differ from sign-off's: on run 021's final database at FF, reading the SDC first moved the worst
+input hold of the RE and descriptor inputs by 6 ps (4.5 and 6.3 ps against 10.5 and 12.4 ps),
+mostly on the pessimistic side. Sign-off's own figures, and those below, are not affected. The
+hand-off SDCs hold by name the reference pins that sign-off picks at TT (see Hand-off views). Every input and output
 also carries a ``-min 0`` delay, so hold is checked at every port against the same mean arrival.
 
 The slack that each interface leaves inside its budget, worst bit, is given below. Inputs are measured
@@ -163,37 +159,37 @@ to their first register and outputs from their last.
      - Input hold at FF (ps)
      - Output hold at FF (ps)
    * - Descriptor
-     - 118.0
-     - 175.1
-     - 12.2
-     - 81.5
+     - 118.1
+     - 174.0
+     - 11.8
+     - 81.7
    * - REs
-     - 206.2
-     - 185.1
-     - 10.1
+     - 207.4
+     - 184.9
+     - 9.9
      - 78.7
    * - Symbols
-     - 37.4
-     - 94.0
-     - 14.2
-     - 54.8
+     - 35.4
+     - 95.5
+     - 14.8
+     - 54.1
    * - APB
      - 2,250.4
      - 2,157.9
      - 12.4
      - 42.0
    * - Scan, functional mode
-     - 286.5
-     - 254.3
-     - 11.7
-     - 29.9
+     - 274.8
+     - 255.0
+     - 18.3
+     - 29.1
 
-The figures are run 024's, from ``scripts/port_slack.tcl`` at SS and FF on sign-off's parasitics of
+The figures are run 026's, from ``scripts/port_slack.tcl`` at SS and FF on sign-off's parasitics of
 each corner, with the functional SDC read after the parasitics, so that each budget takes the
 reference pin of that corner as in sign-off; where both name the same path they agree with
-sign-off's slack items to 0.1 ps (``sym_tvalid`` output setup 94.0 ps at SS, ``sym_tready`` input
-setup 207.3 ps and ``scan_out[5]`` output hold 29.9 ps at FF). The symbol input is ``sym_tready``,
-whose 37.4 ps at SS is the tightest setup at a port.
+sign-off's slack items to 0.1 ps (``sym_tvalid`` output setup 95.5 ps at SS, ``sym_tready`` input
+setup 206.1 ps and ``scan_out[5]`` output hold 29.1 ps at FF). The symbol input is ``sym_tready``,
+whose 35.4 ps at SS is the tightest setup at a port.
 The worst output setup of the streams is on the handshake outputs (``desc_tready``, ``re_tready``,
 ``sym_tvalid``), whose registered value is gated by the port reset synchronizer's output.
 
@@ -202,8 +198,8 @@ Hold margin
 
 An input hold slack is the time by which the chip may deliver an input earlier than the mean clock
 arrival, and an output hold slack the time that an output stays unchanged after it. The chip's own
-clock skew between a neighbour and this block must fit inside them. The worst hold slacks of run 025
-(release 1.2) in the functional mode are given below; the shift mode reads the same at every corner.
+clock skew between a neighbour and this block must fit inside them. The worst hold slacks of run 026
+(release 1.3) in the functional mode are given below; the shift mode reads the same at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -214,45 +210,43 @@ clock skew between a neighbour and this block must fit inside them. The worst ho
      - TT (ps)
      - FF (ps)
    * - Inside the block, and from an input port
-     - 16.6
-     - 13.0
-     - 8.3
+     - 16.3
+     - 12.8
+     - 9.1
    * - From an input port alone
-     - 26.8
-     - 21.9
-     - 8.3
+     - 25.7
+     - 21.4
+     - 9.9
    * - On an SRAM input
-     - 64.7
-     - 30.2
-     - 9.4
+     - 64.6
+     - 30.3
+     - 9.1
    * - To an output port
-     - 82.9
-     - 50.7
-     - 30.5
+     - 83.2
+     - 50.4
+     - 29.1
 
 The first and last rows are sign-off's own slack items. The other two come from
 ``scripts/hold_classes.tcl`` on sign-off's parasitics of that corner, read before the SDC, which
-gives sign-off's own items for the first and last rows too (8.3 ps at FF, 30.5 ps to
+gives sign-off's own items for the first and last rows too (9.1 ps at FF, 29.1 ps to
 ``scan_out[5]``). The worst path inside the block is from ``u_xform.u_ctrl.table_entry[123]`` to
 register-file entry 150 (scan input) at SS, and from the first butterfly lane's ``zero_data[3]`` to
-entry 698 (scan input) at TT; at FF the worst of all is from the input ``re_tdata[26]`` to
-``u_re_in.in_data[26]``, and the worst between registers ``u_data_mem1.wd_q[96]`` to
-``u_data_mem1.u_macro/wd_in[96]`` (9.4 ps), which is also the worst on an SRAM input. From an input
-alone it is ``scan_in[3]`` to ``u_data_mem0.wd_q[122]`` (scan input) at SS and TT. The worst on an
-SRAM input at SS and TT is ``u_est_mem0.wd_q[59]`` to ``wd_in[59]``, and the worst to an output from
-``u_combiner.part_lo[0][10]`` to ``scan_out[5]`` at every corner. Run 024, the earlier cut of the
-release, read 15.0 / 11.6 / 9.5 ps inside the block and 25.7 / 21.1 / 10.1 ps from an input alone
-at SS / TT / FF.
+entry 698 (scan input) at TT. At FF it is from ``u_data_mem1.wd_q[126]`` to
+``u_data_mem1.u_macro/wd_in[126]``, which is also the worst on an SRAM input. From an input alone it
+is ``scan_in[3]`` to ``u_data_mem0.wd_q[122]`` (scan input) at SS and TT and ``re_tdata[26]`` to
+``u_re_in.in_data[26]`` at FF. The worst on an SRAM input at SS and TT is ``u_est_mem0.wd_q[62]`` to
+``wd_in[62]``, and the worst to an output from ``u_combiner.part_lo[0][10]`` to ``scan_out[5]`` at
+every corner.
 
 Flat timing at a top, with each block's netlist and SPEF, has read hold inside a block 4 to 6 ps
 worse than the same block timed alone (sign-off command help, Closing). The block therefore leaves
 at least 6 ps of hold at every corner inside and at its ports. The routed ECO aims at 10 ps: 6 ps,
 plus the 2.5 ps by which run 016's repair estimate stood above sign-off on a repaired path, plus
 the 0.7 ps spread between rebuilds, rounded up. A second round of the routed ECO then buffers, at
-their pins, the endpoints that the first round's extraction reads under 10 ps (33 in run 024 and 43 in run 025, after
-one path had come out of the first round at 4.9 ps at FF). Run 024 leaves 9.5 ps at FF, 11.6 ps at
-TT and 15.0 ps at SS, in both modes. A chip whose own skew to this block is larger than that, or
-whose flat timing reads more than 3.5 ps worse at FF, must time hold flat through the block's
+their pins, the endpoints that the first round's extraction reads under 10 ps (60 in run 026, after
+the first round left 4.9 ps at FF). Run 026 leaves 9.1 ps at FF, 12.8 ps at TT and 16.3 ps at SS, in
+both modes. A chip whose own skew to this block is larger than that, or
+whose flat timing reads more than 3.1 ps worse at FF, must time hold flat through the block's
 netlist and SPEF rather than from its Liberty models alone.
 
 Resets
@@ -329,7 +323,7 @@ domain, and none ends on a synchronizer's first stage. In functional mode ``scan
      - ``core_clk``
      - 1,464 each, 1,465 on chains 2 and 4
 
-The lengths are those of the chain check on the stitched database of run 024, 10,544 flops in all. The scan shift
+The lengths are those of the chain check on the stitched database of run 026, 10,544 flops in all. The scan shift
 simulation of the routed netlist shifts through all eight chains.
 
 .. list-table::
@@ -353,10 +347,10 @@ In shift both clocks run at 10 ns and come from separate tester channels, so the
 one-period bound. The shift SDC budgets 40 % of the period (4 ns) outside on every port, holds
 ``scan_en``, ``scan_mode`` and both port resets by case analysis, and is otherwise arranged like the
 functional one. In functional mode the scan ports keep a budget of 40 % of their own clock's period,
-while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 582.3 ps of setup at SS (run 024). Its
-worst hold is the functional mode's at every corner (see Hold margin): 15.0, 11.6 and 9.5 ps at SS,
-TT and FF. From a scan input it is 25.7 and 21.1 ps at SS and TT (``scan_in[3]`` to
-``u_data_mem0.wd_q[122]``) and 11.7 ps at FF (``scan_in[1]`` to ``u_re_in.in_data[3]``), so the
+while ``scan_en`` and ``scan_mode`` are held low. Shift closes with 582.1 ps of setup at SS (run 026). Its
+worst hold is the functional mode's at every corner (see Hold margin): 16.3, 12.8 and 9.1 ps at SS,
+TT and FF. From a scan input it is 25.7 and 21.4 ps at SS and TT (``scan_in[3]`` to
+``u_data_mem0.wd_q[122]``) and 18.3 ps at FF (``scan_in[1]`` to ``u_re_in.in_data[3]``), so the
 chip's scan routing must not bring ``scan_in`` earlier than the block's mean clock arrival.
 
 Abstract
@@ -369,7 +363,7 @@ views stage writes the abstract with every occupied layer bloated to the boundin
 each layer's obstruction to the L, with the notch taken from the final database's placement
 blockage. The pins, and the VDD and VSS straps, are left as the tool writes them, and none of their
 shapes lies in the notch (see Notch for what this leaves to the chip). Run 016's abstract is the
-first that is written so, and ``make check-views`` read it back from run 024's final views with none
+first that is written so, and ``make check-views`` read it back from run 026's final views with none
 of its 30 obstruction and 378 pin rectangles on 15 layers over the notch. Run 014's was written with the bloated obstructions and covers the
 notch.
 
@@ -396,7 +390,7 @@ notch.
      -
 
 Coordinates are in um from the south-west corner of the block. A span runs from the outer edge of its
-first pin to that of its last, as the placer put them in the abstract of run 024, and a single pin is
+first pin to that of its last, as the placer put them in the abstract of run 026, and a single pin is
 given by its centre. The nearest pin lies 2.28 um from a corner. The exact positions are in the LEF.
 
 Power
@@ -437,7 +431,7 @@ its share.
      - Value
      - Basis
    * - Power on the workload
-     - 68.9 mW, of which 15.0 mW in the clock network and 1.1 mW leakage (run 024)
+     - 68.9 mW, of which 15.0 mW in the clock network and 1.1 mW leakage (run 026)
      - Bench run ``test=workload`` (16 PRBs, 14 symbols, hopping) at 888 ps and 4 ns, at TT, on the
        final netlist with its parasitics, over 104.2 us of simulated time
    * - Static IR drop, VDD
@@ -516,16 +510,16 @@ the flow uses is within two grid steps of any point.
      - 1
      - holds every input of the cluster low
 
-That is 1,840 spare cells of 244.1 um2, 1.6 % of the 15,361 um2 of standard cells of the final
-database (run 025), and 92 tie cells. Over the core L (39,022 um2) the synthesized cells and SRAMs
+That is 1,840 spare cells of 244.1 um2, 1.6 % of the 15,362 um2 of standard cells of the final
+database (run 026), and 92 tie cells. Over the core L (39,022 um2) the synthesized cells and SRAMs
 fill 51.9 %; after placement the cells and SRAMs fill 55.6 % with the spares and 55.0 % without the
 spares and their ties (248 um2), and in the final database 57.4 % and 56.8 % (sign-off's cell
-area of 15,380.2 um2 in run 025, and the SRAMs' 7,022.4 um2). ``make check-spares`` found all
+area of 15,381.0 um2 in run 026, and the SRAMs' 7,022.4 um2). ``make check-spares`` found all
 1,932 spare and tie cells in place with their masters, tied and open, in the final database of run
-025. Every input is on the cluster's own tie net and every output is
+026. Every input is on the cluster's own tie net and every output is
 open. The cells are named ``spare_LL_CC_NN_cell`` after the grid line, the grid column and their
 place in the cluster (the tie is ``spare_LL_CC_tie``), so that a script finds the nearest cluster by
-name or by location. The picture below is run 025's final database, with the spares highlighted in
+name or by location. The picture below is run 026's final database, with the spares highlighted in
 green over the other cells.
 
 .. image:: ../runs/images/spare_cells.png
@@ -563,7 +557,7 @@ the trivial output 0 of each group, which bypasses the rotator.
 The specification asks for the worst slack of every read, write and bypass path at both corners on
 the routed design. ``make rf-paths`` times them with OpenSTA on the final netlist and its SPEF, under
 the functional SDC, and writes build/flow/checks/rf_paths.csv. The figures below are taken from the
-table that run 024 wrote.
+table that run 026 wrote.
 
 A read port's figure is the worse of its two paths, from the entries and from its read address. A
 write port's is the worse of its paths into the entries and into the entries' clock-gate enables. The
@@ -579,49 +573,49 @@ address and enable to the read data.
      - Hold at FF (ps)
      - Setup limited by
    * - Read port 0
-     - 63.8
-     - 70.5
+     - 66.7
+     - 70.4
      - Address
    * - Read port 1
-     - 20.6
-     - 68.1
+     - 14.3
+     - 68.0
      - Address
    * - Read port 2
-     - 13.9
-     - 70.9
+     - 21.5
+     - 72.5
      - Address
    * - Read port 3
-     - 14.7
-     - 70.5
+     - 19.8
+     - 70.7
      - Address
    * - Read port 4
-     - 27.4
-     - 74.2
+     - 23.0
+     - 73.3
      - Address
    * - Read port 5
-     - 29.9
-     - 62.9
+     - 25.9
+     - 60.6
      - Address
    * - Write port 0
-     - 60.3
+     - 59.2
      - 56.2
      - Gate enable
    * - Write port 1
-     - 4.2
-     - 61.7
+     - 8.7
+     - 60.2
      - Gate enable
    * - Write port 2
-     - 14.3
-     - 42.6
+     - 9.7
+     - 42.0
      - Gate enable
    * - Write-to-read bypass
-     - 103.5
-     - 81.1
+     - 105.7
+     - 80.4
      - Write port 2 to read port 4
 
-Every path meets setup at SS and hold at FF. The worst setup is write port 1 at 4.2 ps, into the
+Every path meets setup at SS and hold at FF. The worst setup is write port 1 at 8.7 ps, into the
 clock-gate enable of entry 13, which is also the block's worst setup at sign-off; the worst hold is
-write port 2 at 42.6 ps. The bypass's worst hold is from write port 2 to read port 5. The table
+write port 2 at 42.0 ps. The bypass's worst hold is from write port 2 to read port 5. The table
 in build/flow/checks also gives hold at SS and setup at FF for each path part. No SRAM lies on these
 paths.
 
@@ -706,6 +700,35 @@ describe the same netlist.
        extracted parasitics read back, and writes it out with ``write_sdc``
      - The netlist. The port budgets refer to the clock pin of a register inside the block, so the
        SDCs apply to ``pucch_rx.v`` with its SPEF and not to the Liberty models.
+
+The models' arcs at the block's pins, with ``core_clk`` propagated at the chip, as ``make
+check-views`` reads them in run 026. Each arc is within 0.5 ps of the routed block timed with its
+extracted parasitics at the same corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Arc (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` clock-tree path, shortest and longest
+     - 204.5, 320.8
+     - 160.4, 253.5
+     - 137.2, 219.1
+   * - ``sym_tvalid`` clock to output at 12 fF
+     - 599.2
+     - 459.4
+     - 381.2
+   * - Worst ``re_tdata`` setup
+     - -102.7
+     - -104.1
+     - -105.4
+   * - Worst ``re_tdata`` hold
+     - 190.9
+     - 164.0
+     - 153.9
 
 The SRAMs have a typical view only. Every corner's model and every SDC takes the SRAM delays from
 it, with twice the derate of the other cells, so any figure that rests on an SRAM path at SS or FF

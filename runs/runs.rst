@@ -270,3 +270,14 @@ the macros.
      - 0 beyond stock rules on 97 windows; routing 0; LVS clean
      - 13,247 (synthesis), 15,380 final (sign-off)
      - 025-closing-signoff-run.rst
+   * - 026
+     - 18fa32a, moved to bef7a07 (release 1.3) during the routed ECO, before any changed file was read
+     - ``make signoff`` from an empty build folder on a new machine, with the views timed from the
+       extracted parasitics and their arcs checked: SIGNOFF OPEN (mutants only)
+     - +9.0 extracted before the ECO, +5.8 after the routed ECO, +8.7 (sign-off, func SS)
+     - 0 before the ECO
+     - +9.1 ps FF, +12.8 TT, +16.3 SS (sign-off)
+     - 0
+     - 0 beyond stock rules on 97 windows; routing 0; LVS clean
+     - 13,247 (synthesis), 15,381 final (sign-off)
+     - 026-views-from-extracted-parasitics.rst

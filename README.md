@@ -9,32 +9,31 @@ AXI4-Stream output. APB on its own clock holds the configuration, counters and i
 
 ![Routed layout](runs/images/route_layout.png)
 
-Release 1.2 is commit 1ddd09e. Its layout comes from run 025 (`runs/025-closing-signoff-run.rst`):
-one `make signoff` from an empty build folder at 1ddd09e, on 8 threads, neither stopped nor
-continued, 5 h 08 min at a peak of 41.0 GB. The sign-off run ended **SIGNOFF OPEN** with 29 checks
-passed and only the mutants row open, a tool row of `signoff/pending` for which `make
-mutant-replay` stands in (see Tools). So the release is not signed off, since only SIGNOFF PASS is;
-every other check passes or, for antenna, rebuilt views, levels and the figure record, has nothing
-to judge. The picture above is run 025's final database.
+Release 1.3 is commit bef7a07. Its layout and views come from run 026
+(`runs/026-views-from-extracted-parasitics.rst`): one `make signoff` from an empty build folder on
+8 threads, not stopped or continued, 5 h 34 min at a peak of 41.4 GB, started at 18fa32a and moved
+to bef7a07 during the routed ECO, before any file that differs between the two was read. The
+sign-off run ended **SIGNOFF OPEN** with 29 checks passed and only the mutants row open, a tool row
+of `signoff/pending` for which `make mutant-replay` stands in (see Tools). So the release is not
+signed off, since only SIGNOFF PASS is; every other check passes or, for antenna, rebuilt views,
+levels and the figure record, has nothing to judge. The picture above is run 026's final database.
 
-Release 1.2 was first cut at 45dcbb5 (runs 016 and 017), then at 105b06e (run 021) and at 8f12e16
-(run 024, continued at three commits), each SIGNOFF OPEN with mutants only. 1ddd09e adds to 8f12e16
-Vt swaps for the paths under 8 ps of setup after the routed ECO's second round (`flow/eco_setup.tcl`,
-stage `5_eco_setup`), and a stop on a slew miss in the routed ECO's rounds and in that stage. 8f12e16 added, over 105b06e, trees for the read multiplexer's select nets in
-placement (`RF_TREE_DEPTH` = 4; trial 022, `runs/022-select-decode-tree-trial.rst`), which make
-extracted setup before the ECO stages +6.9 ps (run 021: -11.0 ps); six router attempts after a
-DRT-1231 stop in the routed ECO, where run 021 had three; and a second round of the routed ECO
-(`flow/eco_hold_round.tcl`), which buffers, at their pins, the endpoints that the first round's
-extraction reads under its 10 ps hold target, and repairs slew again after them. At 0eaceb8 that
-round placed its buffers on SRAM data pins at the macro's origin, and run 024's sign-off failed on
-one pin's slew there; 8f12e16 places each at its pin. Main also has, off by default and not used by
-the release, the held-net ECO route (`ECO_ROUTE=held`, runs 019 and 020) and its neighbours kept as
+Release 1.3 replaces the hand-off timing views of release 1.2 (1ddd09e, run 025). Up to 1.2 the
+views stage timed the Liberty models and the SDCs without the extracted parasitics, and the SS model
+put the `sym_tvalid` clock-to-output arc 165 ps short and the `re_tdata` hold requirement 63 ps
+small. A chip timed with release 1.2's models must be timed again with these. 1.3 also carries the
+clock-tree stage's fixed SRAM order (d0a0307), so its layout is not run 025's. Release 1.2 was cut
+at 45dcbb5 (runs 016 and 017), 105b06e (run 021), 8f12e16 (run 024) and 1ddd09e (run 025), each
+SIGNOFF OPEN with mutants only; 1ddd09e added Vt swaps for the paths under 8 ps of setup after the
+routed ECO's second round (`flow/eco_setup.tcl`, stage `5_eco_setup`) and a stop on a slew miss in
+the routed ECO's rounds and in that stage. Main also has, off by default and not used by the
+release, the held-net ECO route (`ECO_ROUTE=held`, runs 019 and 020) and its neighbours kept as
 regular nets (`ECO_NEAR`, trial 023, stopped).
 
 ## Targets and results
 
-Figures are those of run 025's sign-off run at 1ddd09e (`runs/signoff.csv`,
-`runs/025-closing-signoff-run.rst`) and of the project's checks in the same `make signoff`. Power, IR drop and every path through an SRAM rest on the SRAMs'
+Figures are those of run 026's sign-off run at bef7a07 (`runs/signoff.csv`,
+`runs/026-views-from-extracted-parasitics.rst`) and of the project's checks in the same `make signoff`. Power, IR drop and every path through an SRAM rest on the SRAMs'
 typical view and stated power, so they are estimates.
 
 | Target | Limit | Measured | Source |
@@ -43,27 +42,27 @@ typical view and stated power, so they are estimates.
 | Bench runs on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 gate-level runs | `bench`, `gatesim` |
 | RTL coverage, lines and branches | 90 % | 99.9 % of lines, 99.3 % of branches | `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open, a tool row), 17 of 20 in control | `mutants`, `make mutant-replay` |
-| Setup at SS, extracted | no negative slack | +8.6 ps (func), +582.1 ps (shift) | `slack` |
-| Hold, extracted | no negative slack; 6 ps at every corner for the top (integration notes) | +8.3 ps at FF, +13.1 ps at TT, +16.6 ps at SS in both modes, inside and at the ports (output hold +30.5 ps at FF), with 4,011 hold buffers of the routed ECO's repair (322 on SRAM inputs) and 43 of its second round | `slack`, `make hold-buffers` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 300.0 ps at SS, 242.8 ps at TT and 253.8 ps at FF against 320 ps | `electrical` |
-| Clock tree | skew and slew limits of the sign-off | 297 ps mean latency at the 266 core_clk port registers at SS, 28.5 ps port skew, 47.3 ps worst clock-pin slew at TT | `clocks` |
+| Setup at SS, extracted | no negative slack | +8.7 ps (func), +582.1 ps (shift) | `slack` |
+| Hold, extracted | no negative slack; 6 ps at every corner for the top (integration notes) | +9.1 ps at FF, +12.8 ps at TT, +16.3 ps at SS in both modes, inside and at the ports (output hold +29.1 ps at FF), with 4,005 hold buffers of the routed ECO's repair (322 on SRAM inputs) and 60 of its second round | `slack`, `make hold-buffers` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 295.5 ps at SS, 248.9 ps at TT and 258.3 ps at FF against 320 ps | `electrical` |
+| Clock tree | skew and slew limits of the sign-off | 297 ps mean latency at the 266 core_clk port registers at SS, 28.1 ps port skew, 47.3 ps worst clock-pin slew at TT | `clocks` |
 | Power on the workload | reported | 68.9 mW (estimate) | `power` |
 | Static IR drop | at most 3 % per rail | 1.05 % (7.4 mV), an estimate on the SRAMs' stated power | `ir` |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean (0 router violations, 579,153 um of wire) | `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers beyond the stock rules on 97 of 483 windows, LVS and routing clean (0 router violations, 579,118 um of wire) | `drc`, `lvs`, `routing` |
 | Equivalence, synthesized to final netlist | proved | proved: 10,550 registers, 73 outputs, 706 SRAM inputs | `equiv` |
 | Final netlist against the RTL | proved | passes: 10,080 of 10,737 registers proved, the rest on 64 random runs of 20,000 cycles with no difference; the registers that synthesis moves across ROM reads are listed under `[[retimed]]` | `rtl` |
-| What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 234 cells added, 228 resized, none moved or removed, 731 nets rerouted | `frozen` |
+| What the ECO stages changed | pins, pin order, outline, clock tree and logic kept | kept; 245 cells added, 241 resized, none moved or removed, 747 nets rerouted | `frozen` |
 | Spare cells | at least 1 % of the cell area, every quarter of the L | 1,840 cells and 92 ties, 244.1 um2 (1.6 %), 18 to 34 clusters a quarter | `make check-spares` |
 | Die area | at most 46,470 um2 (frozen outline) | 46,469 um2, 224.100 x 207.360 um | `goals` |
 | Signal routing layers | M1 to M7, supply on M8 and M9 | M2 to M7 for signals, M1 to M9 for supply | `routing` |
-| Register-file read, write and bypass paths | reported at SS and FF | worst setup +14.6 ps at SS, worst hold +43.3 ps at FF | `make rf-paths` |
+| Register-file read, write and bypass paths | reported at SS and FF | worst setup +8.7 ps at SS, worst hold +42.0 ps at FF | `make rf-paths` |
 | SLVT share of cells | at most 25 % | 19.0 % | `make vt-share` |
 | Starting utilization over the L | 52 % | 51.9 %; 55.6 % after placement with the spares, 55.0 % without | `make check-floorplan`, integration notes (Spare cells) |
 | Synthesized cells | at most 150,000, 1.5 times the 100,000 of the sign-off limits | 110,128 (100,549 without buffers and ties) | `size` |
 | Scan chains (one for apb_clk, seven balanced for core_clk, none ending on a synchronizer's first stage) | the chain check | passes with 294 apb_clk flops and 7 chains of 1,464 or 1,465 core_clk flops | `make check-chains` |
 | Scan shift through every chain, routed netlist | passes | 8 chains, 10,544 flops | `make scan-sim` |
 | No control output unknown after reset, routed netlist | passes | 6 outputs and 33 clock gates known | `make reset-xcheck` |
-| Hand-off views read back | every view loads, and the abstract leaves the notch free | passes (0 of 30 obstructions and 378 pin shapes over the notch), and fails on each planted bad view | `make check-views` |
+| Hand-off views read back | every view loads, the abstract leaves the notch free, and each model's arcs lie within 2 ps of the routed block's | passes (0 of 30 obstructions and 378 pin shapes over the notch; 9 arcs, at most 0.5 ps off), and fails on each planted bad view, among them an SS model written without the extracted parasitics (165.0 ps off on the `sym_tvalid` arc) | `make check-views` |
 | Constraints before routing | `signoff run --early` | passes in CI | `make ci` |
 
 The specification estimates the block at about 50,000 cells, and the plan's first estimate was
@@ -118,6 +117,10 @@ What is new or closed since run 014:
   was corrected: 23 of 30 each time). `make mutant-replay`, the own check that stands in,
   shows that none of the seven survivors changes an output or an SRAM request in any cycle of the
   twelve bench runs.
+* Hand-off timing views. Each views session now reads its extraction back before it times the
+  design, and `make check-views` fails when a model's arc is more than 2 ps off the routed block
+  timed with its extracted parasitics at that corner. Run 026's models are within 0.5 ps at SS, TT
+  and FF, and an SS model written as before is 165.0 ps off (runs/026).
 
 What is open:
 
@@ -126,21 +129,20 @@ What is open:
   run 017), and
   `u_desc_in.dec[36]`, behind a listed register, never changed in them.
 * The routed ECO's router can rewire nets that a round did not mark (run 024 lost 4.3 ps of setup
-  so in its second round). From release 1.2 at 1ddd09e on, Vt swaps after the rounds bring every
-  path to 8 ps of setup where the hold guard allows: run 025 signs off at +8.6 ps. The spread
-  between runs 024 and 025 before the ECO stages was 1.4 ps of setup and 0.3 ps of hold
-  (Repeatability).
+  so in its second round). Vt swaps after the rounds bring every path to 8 ps of setup where the
+  hold guard allows: run 026 signs off at +8.7 ps.
 * The routed ECO's rounds stop on a slew miss on their extracted result; that stop was not seen to
   fail on a bad input. The setup stage's stop was (`test-eco-setup-slew`).
 * The routed ECO's router ended run 025's two rounds with 171 and 78 markers of its own (127 of the
   first on the clock tree's non-default spacing, the rest shorts and spacing on M2 and M3 at new
   hold-buffer nets), which the stage does not judge; sign-off's routing check found 0 violations and
-  0 shorts, and DRC and LVS passed (runs/025).
+  0 shorts, and DRC and LVS passed (runs/025). Run 026's two rounds ended with 0.
 * The routed ECO's router stops in its third iteration on DRT-1231 at a scan-enable pin that the ECO
   did not touch, in every attempt of runs 016 and 017 and in two of run 021's three attempts (a
   different pin in each), and each retry costs another whole-die route: run 021's routed ECO took
   1 h 47 min at a peak of 39.2 GB, and its third and last allowed attempt passed. Run 025's two rounds each
-  stopped once so and passed on the second attempt (runs/025). Run 024's four
+  stopped once so and passed on the second attempt (runs/025); run 026's rounds did not stop, and
+  still routed over the whole die (47 min and 1 h 03 min, up to 39.9 GB). Run 024's four
   router runs (two rounds, the second run three times) each passed in one attempt (34 to 51 minutes
   of router, about 40 GB), still over the whole die, and the router rewires nets that the stage did
   not mark: about 205 in the first round and 100 in the second, 37 of them clock-tree nets, one of
@@ -156,10 +158,21 @@ What is open:
   019's final database, with 3 um gcells it finds two corner-spacing markers that sign-off's DRC
   also found and that sign-off's routing check does not, and 11 markers in one 20 um region of the
   detailed route before any ECO. Whether those 11 are real was not settled.
-* The flow did not repeat exactly up to 1ddd09e, on one machine either: the clock-tree stage's SRAM
-  order followed memory addresses. Fixed at d0a0307; that the flow now repeats to the end is not
-  shown (see Repeatability).
-* DRC covers the windows that the tool draws, not the whole die. On run 025's GDS a second draw
+* The flow repeated through global route after the SRAM-order fix (d0a0307), across two machines
+  and two thread counts; that it repeats to the end is not shown (see Repeatability).
+* The hand-off SDCs hold the port budgets' reference registers that sign-off picks at TT. At SS and
+  FF sign-off picks other registers, each nearest the mean arrival at its own corner, so at those
+  corners a hand-off budget counts from an arrival up to the port skew (28.1 ps at SS, 25.2 ps at
+  FF) from the mean.
+* Three points of the interface documents rest on reading the RTL and were not simulated. The bound
+  on `STATUS.core_in_reset` falling (nine `core_clk` plus three `apb_clk` cycles) gives 12 cycles
+  with both clocks at 764 ps, where a simulation outside the rated clocks measured up to 12.5 to a
+  point that was not recorded. For about one `core_clk` cycle plus three `apb_clk` cycles after
+  `core_rst_n` falls, `cfg_busy` can read 0 while the core already holds reset values. The plan
+  (Crossings) says that a core reset shorter than an `apb_clk` period is still seen, which holds
+  only while the level stays low for longer than that period: at a ratio near 8 it does not, and
+  the interface's four-cycle reset rule forbids such resets.
+* DRC covers the windows that the tool draws, not the whole die. On run 026's GDS a second draw (`--seed 2`, 819 s on 6 cores) also found no marker beyond the stock rules and shares 28 windows with the run's, so 166 of 483 windows were checked (runs/026). On run 025's GDS a second draw
   (`--seed 2`, 637 s) also found no marker beyond the stock rules and shares 28 windows with the
   run's, so 166 of 483 windows were checked (runs/025). On run 024's GDS a
   second draw (`signoff run --only drc --seed 2`, 97 windows, 715 s on 6 cores) also found no marker
@@ -230,28 +243,21 @@ against the unmutated design in every cycle of the bench.
 Every stage runs at `FLOW_THREADS` (8 by default), and no script reads the clock, the host or the
 number of cores. The scan-shift check draws its bits from a fixed seed.
 
-The flow does not repeat exactly up to the commit of release 1.2's closing run (1ddd09e), on one
-machine or across machines. Run 025 rebuilt run 024's stages on the same machine at the same thread
-count: synthesis, floorplan, placement and scan came out byte-identical, and the clock-tree and
-global-route reports were identical line by line, but the clock-tree database was not, and the
-detailed route then differed (36,372 violations after the router's first iteration against 36,517;
-extracted setup before the ECO +8.3 ps against +6.9 ps, hold at FF -9.4 ps against -9.2 ps). The
-clock-tree stage hung the SRAMs' clock buffers on the tree in the order of a Tcl array keyed by
-odb object handles, which hold memory addresses, so the order changed with each process (the two
-runs' logs give two orders), and with it the buffers' database order and two tree nets' pin order,
-to which the detailed router is sensitive. That array has been in the stage since it was written,
-so the spread seen between builds on different machines (runs 014, 019 and 021: 35,612 to 36,297
-violations after the first iteration, extracted setup before the ECO -41.8 against -47.4 ps, and
-after the Vt swaps 1.2 ps less setup and 0.7 ps less hold at FF) has this cause at least in part;
-this README had put it down to the router on the host. Nothing else in the stages reads the clock,
-the host or the process.
+Up to 1ddd09e the flow did not repeat exactly, on one machine or across machines. The clock-tree
+stage hung the SRAMs' clock buffers on the tree in the order of a Tcl array keyed by odb object
+handles, which hold memory addresses, so the order changed with each process, and with it two tree
+nets' pin order, to which the detailed router is sensitive (runs/025). Commit d0a0307 keeps the
+SRAMs in the database's order.
 
-Commit d0a0307 keeps the SRAMs in the database's order. Two clock-tree runs from one scan database
-then gave byte-identical databases, and so did the two global routes after them (trial t27, 4
-threads, runs/025). In run 015, two detailed routes of one global-route database gave the same
-iterations. A whole build of d0a0307, or two on different machines, was not run, so it is not
-shown that the flow now repeats to the end. Closure therefore keeps margin against the spread seen:
-the Vt swaps aim at 5 ps of setup and 8 ps of hold, the routed ECO at 10 ps of hold, and the setup
-swaps after it at 8 ps of setup, where sign-off needs 0 ps and the integration notes 6 ps of hold.
+Run 026 then built, on a new machine at 8 threads, a clock-tree database and a global-route
+database byte-identical (md5) to those of trial t27, which ran at 4 threads on run 025's machine
+from run 025's scan database; a second clock-tree run on run 026's scan database (trial t03, 8
+threads) was identical as well. The flow therefore repeated through global route across the two machines
+and the two thread counts tried. The detailed route and the stages after it were not built twice after the fix,
+so it is not shown that they repeat. Run 015 found that two detailed routes of one database gave
+the same iterations. Closure keeps margin against the spread seen before the fix (1.4 ps of setup
+and 0.7 ps of hold at FF): the Vt swaps aim at 5 ps of setup and 8 ps of hold, the routed ECO at
+10 ps of hold, and the setup swaps after it at 8 ps of setup, where sign-off needs 0 ps and the
+integration notes 6 ps of hold.
 
 `build/` holds every result. A fresh checkout rebuilds all of them from the committed files.
