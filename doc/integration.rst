@@ -10,12 +10,12 @@ its symbols east to the demapper past the notch, and takes APB, scan, clocks and
 edge. The ports and their behaviour are specified in the `interface specification <interface.rst>`__,
 and the floorplan in the `plan <plan.rst>`__ (Floorplan).
 
-Every figure that rests on the layout is that of release 1.3: run 026's ``make signoff`` at
-bef7a07 (runs/026). The tables of Clock insertion, Port timing, Abstract
+Every figure that rests on the layout is that of release 1.3, run 026's ``make signoff`` at
+bef7a07 (runs/026), unless it names an earlier run. The tables of Clock insertion, Port timing, Abstract
 and Register-file paths come from ``scripts/integration_figures.py`` on a run's build folder, which
 reads sign-off's report, the views, the register-file table of ``make rf-paths`` and the logs of
-``scripts/port_slack.tcl``. No other section gives a figure that
-rests on the layout.
+``scripts/port_slack.tcl``. Hold margin comes from sign-off's report and
+``scripts/hold_classes.tcl``, and the models' arcs under Hand-off views from ``make check-views``.
 
 Clocks
 ======
