@@ -203,8 +203,9 @@ added DR-13 onward.
        false events. The 2^15 rule for a new reference does not catch that.
      - High
      - The APB side uses each count one ``apb_clk`` cycle after its synchronizer, when the reset level
-       has already stopped counting. A core reset shorter than an ``apb_clk`` period is still seen,
-       because the core holds its reset level for six cycles.
+       has already stopped counting. At the rated clocks a core reset shorter than an ``apb_clk``
+       period, which the interface forbids, is still seen, because the core holds its reset level for
+       six cycles.
      - ``make unit-top``, the APB register bench with a delay per count bit and on the reset level,
        and core resets of 0.5 ns after an odd number of events
      - Fixed. The old RTL counted two false events and set ``IRQ_STATUS``.

@@ -282,7 +282,10 @@ never gets its final beat. The chip must therefore:
 * resend any allocation that is still wanted
 
 After a core reset ``desc_tready`` stays low until the block has fetched its configuration from the APB
-side again. That needs ``apb_clk`` running and the APB side out of reset. ``apb_clk`` must also keep
+side again. That needs ``apb_clk`` running. If the APB side has been in reset since at least one
+``apb_clk`` cycle plus one ``core_clk`` cycle before ``core_rst_n`` rises, the fetch waits until the APB
+side has left reset. An APB reset that begins later can let the block fetch the values from before
+that reset and raise ``desc_tready`` during it (interface specification, Core reset alone). ``apb_clk`` must also keep
 running until 9 ``core_clk`` cycles plus 5 ``apb_clk`` cycles after ``core_rst_n`` rises, or the first
 final beats after the reset can go uncounted. Bench run ``test=core_reset`` covers a reset that cuts
 an allocation's output, with a sink that drops its open allocation.

@@ -507,8 +507,8 @@ cycle may follow at once.
 
 ``cfg_busy`` reads 1 from the completion of a write to ``CFG`` or ``NOISE_FLOOR`` until the core has
 acknowledged a snapshot that holds the written value. It also reads 1 while the snapshot that follows a
-core reset is on its way. While it reads 0 the core holds the registers' values, except after an APB
-reset, until the next write to ``CFG`` or ``NOISE_FLOOR``.
+core reset is on its way. While it reads 0 the core holds the registers' values until the next write to
+``CFG`` or ``NOISE_FLOOR``, except after an APB reset and as a core reset begins (see Core reset alone).
 
 ``core_in_reset`` reads 1 while the core is in reset. It rises at most one ``core_clk`` cycle plus three
 ``apb_clk`` cycles after ``core_rst_n`` falls, and falls at most nine ``core_clk`` cycles plus three
@@ -562,12 +562,21 @@ Core reset alone
   because a count that reaches the APB side within this window is taken into the new reference.
 * The core asks for a fresh snapshot while it is in reset, and the APB side answers with the registers'
   current values. A transfer that was already in flight completes first, and a write still waiting
-  follows it. ``cfg_busy`` reads 1 until the registers' current values have reached the core.
+  follows it. ``cfg_busy`` reads 1 from at most one ``core_clk`` cycle plus four ``apb_clk`` cycles after
+  ``core_rst_n`` falls until the registers' current values have reached the core: the core's request
+  crosses as ``core_in_reset`` does, and the APB side raises ``cfg_busy`` one ``apb_clk`` cycle after it
+  sees it. Up to that bound ``cfg_busy`` can still read 0, although the shadow has already returned to
+  its reset values.
 * The core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises. ``desc_tready``
   rises only after the core has taken its first snapshot, at most 6 ``apb_clk`` cycles plus 10
   ``core_clk`` cycles after the core leaves reset, provided the APB side is out of reset. So an
-  allocation never binds the core's reset values in place of the registers'. While the APB side is
-  in reset, ``desc_tready`` stays low for as long as that lasts. There is no time-out.
+  allocation never binds the core's reset values in place of the registers'.
+* If the APB side has been in reset since at least one ``apb_clk`` cycle plus one ``core_clk`` cycle
+  before ``core_rst_n`` rises, ``desc_tready`` stays low until the APB side has left reset and the core
+  has taken the registers' values. There is no time-out. An APB reset that begins later can follow the
+  APB side's answer to the core's request, and the core then takes the values that the registers held
+  before that reset and raises ``desc_tready`` while the APB side is still in reset. The core keeps
+  those values, as under APB reset alone.
 * A descriptor presented in the first cycle after ``core_rst_n`` rises waits until ``desc_tready``
   rises and is then taken normally. An RE beat presented then waits for its descriptor.
 
@@ -644,6 +653,8 @@ Where requests meet
    * - APB reset during an APB transfer
      - ``apb_pready`` falls at once. A transfer still presented when the reset ends completes as stated
        under APB reset alone.
-   * - Core reset while the APB side is in reset
-     - The core waits with ``desc_tready`` low until the APB side leaves reset and sends its snapshot.
-       ``cfg_busy`` reads 1 until the core has taken it.
+   * - Core reset ending while the APB side is in reset
+     - ``desc_tready`` as under Core reset alone. If the core is still waiting for its snapshot when the
+       APB side leaves reset, ``cfg_busy`` reads 1 from the first ``apb_clk`` edge after that until the
+       core has taken it. A read presented in the first ``apb_clk`` cycle after ``apb_rst_n`` rises can
+       still return 0.

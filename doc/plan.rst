@@ -387,7 +387,10 @@ bit of a count at the same edge as it lowers the core's reset level, and the bit
 separately, so an APB edge can take a torn count, larger than the last one, an edge before it sees
 the level. The APB side therefore uses each count one cycle after its synchronizer, when the level has
 already raised quiet. The core holds its reset level low for six
-cycles after its reset ends, so that even a core reset shorter than an ``apb_clk`` period is seen.
+cycles after its reset ends. No crossing depends on that hold within the stated clock ratios: a core
+reset held for the interface's four ``apb_clk`` cycles keeps the level low for longer than an
+``apb_clk`` period without it. The hold only delays the fall of ``core_in_reset``, and the interface's
+bound on that fall includes it.
 An APB reset alone sends no snapshot to the core, which keeps the configuration it last took.
 
 Timing budgets

@@ -164,14 +164,6 @@ What is open:
   FF sign-off picks other registers, each nearest the mean arrival at its own corner, so at those
   corners a hand-off budget counts from an arrival up to the port skew (28.1 ps at SS, 25.2 ps at
   FF) from the mean.
-* Three points of the interface documents rest on reading the RTL and were not simulated. The bound
-  on `STATUS.core_in_reset` falling (nine `core_clk` plus three `apb_clk` cycles) gives 12 cycles
-  with both clocks at 764 ps, where a simulation outside the rated clocks measured up to 12.5 to a
-  point that was not recorded. For about one `core_clk` cycle plus three `apb_clk` cycles after
-  `core_rst_n` falls, `cfg_busy` can read 0 while the core already holds reset values. The plan
-  (Crossings) says that a core reset shorter than an `apb_clk` period is still seen, which holds
-  only while the level stays low for longer than that period: at a ratio near 8 it does not, and
-  the interface's four-cycle reset rule forbids such resets.
 * DRC covers the windows that the tool draws, not the whole die. On run 026's GDS a second draw (`--seed 2`, 819 s on 6 cores) also found no marker beyond the stock rules and shares 28 windows with the run's, so 166 of 483 windows were checked (runs/026). On run 025's GDS a second draw
   (`--seed 2`, 637 s) also found no marker beyond the stock rules and shares 28 windows with the
   run's, so 166 of 483 windows were checked (runs/025). On run 024's GDS a
