@@ -113,8 +113,9 @@ What is new or closed since run 014:
   whose obstructions or pins cover it.
 * The mutants row is a tool row: the check's proofs stop at fixed CPU limits that `patience` does not
   raise (tried again in run 017's sign-off run, in run 019's session on a new machine, without
-  and with `patience = 8`, and on 22 December with `patience = 8` after the tool's closing help
-  was corrected: 23 of 30 each time). `make mutant-replay`, the own check that stands in,
+  and with `patience = 8`, on 22 December with `patience = 8` after the tool's closing help
+  was corrected, and again with `patience = 8` on 23 and 24 December when the tool's notes asked
+  for every 'tool:' row to be tried again: 23 of 30 each time). `make mutant-replay`, the own check that stands in,
   shows that none of the seven survivors changes an output or an SRAM request in any cycle of the
   twelve bench runs.
 * Hand-off timing views. Each views session now reads its extraction back before it times the
